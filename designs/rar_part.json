@@ -13,6 +13,7 @@
     "rtl/rar_bank.sv",
     "rtl/rar_readout.sv",
     "rtl/rar_mbist.sv",
+    "rtl/rar_coinc_slice.sv",
     "rtl/rar_coinc.sv",
     "rtl/rar_peak.sv",
     "rtl/rar_result_out.sv",
@@ -51,6 +52,7 @@
   "bench": {
     "top": "rar_tb",
     "files": [
+      "rtl/rar_fifo_stage.sv",
       "rtl/rar_echo_steer.sv",
       "rtl/rar_result_merge.sv",
       "rtl/rar_top_regs.sv",

@@ -21,46 +21,46 @@ module rar_coinc (
   output logic [1:0]      step_saturated
 );
 
-  // Unit u = 4*slot + bank, for the two slots of the pair and the four banks
-  logic [7:0][9:0] score;
-  logic [7:0]      qualify;
-  logic [7:0]      full;
+  // Unit u = 4*slot + bank. Each bank's slice scores its two units next to
+  // the bank's read register and registers them with the step.
+  logic [3:0][1:0][9:0] slice_score;
+  logic [3:0][1:0]      slice_qualify;
+  logic [3:0][1:0]      slice_full;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_slice
+    rar_coinc_slice u_slice (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .read_data (read_data[64 * bank +: 64]),
+      .floor     (floor),
+      .threshold (threshold),
+      .score     (slice_score[bank]),
+      .qualify   (slice_qualify[bank]),
+      .full      (slice_full[bank])
+    );
+  end
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
-      logic [7:0] train0;
-      logic [7:0] train1;
-      logic [7:0] train2;
-
-      train0 = read_data[64 * (u % 4) + 32 * (u / 4) +: 8];
-      train1 = read_data[64 * (u % 4) + 32 * (u / 4) + 8 +: 8];
-      train2 = read_data[64 * (u % 4) + 32 * (u / 4) + 16 +: 8];
-
-      score[u]   = {2'd0, train0} + {2'd0, train1} + {2'd0, train2};
-      qualify[u] = train0 >= floor && train1 >= floor && train2 >= floor && score[u] >= threshold;
-      full[u]    = &train0 || &train1 || &train2;
+      step_score[u]   = slice_score[u % 4][u / 4];
+      step_qualify[u] = slice_qualify[u % 4][u / 4];
     end
+    step_saturated = {|{slice_full[3][1], slice_full[2][1], slice_full[1][1], slice_full[0][1]},
+                      |{slice_full[3][0], slice_full[2][0], slice_full[1][0], slice_full[0][0]}};
   end
 
   // Step register
-  // The data registers load in every cycle, and the valid bit qualifies them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_valid     <= 1'b0;
-      step_word      <= '0;
-      step_pair      <= 1'b0;
-      step_group     <= '0;
-      step_score     <= '0;
-      step_qualify   <= '0;
-      step_saturated <= '0;
+      step_valid <= 1'b0;
+      step_word  <= '0;
+      step_pair  <= 1'b0;
+      step_group <= '0;
     end else begin
-      step_valid     <= read_valid;
-      step_word      <= read_word;
-      step_pair      <= read_pair;
-      step_group     <= read_group;
-      step_score     <= score;
-      step_qualify   <= qualify;
-      step_saturated <= {|full[7:4], |full[3:0]};
+      step_valid <= read_valid;
+      step_word  <= read_word;
+      step_pair  <= read_pair;
+      step_group <= read_group;
     end
   end
 

@@ -378,20 +378,15 @@ module rar_echo_steer (
   // Partition FIFOs
   // ==========================================================================
 
-  // The tracker's writes are registered once and applied a cycle later, so
-  // that each FIFO can sit under its partition's pins, far from the lanes.
-  // A FIFO holds 15 stored words and an output register on the partition's
-  // pins, and its count includes the staged writes. Bits 17:16 of an echo
-  // are not stored, and are restored on the way to the output register.
-  logic [1:0][29:0] staged_word;
-  logic [29:0]      staged_marker;
-
-  always_ff @(posedge clk) begin
-    staged_word   <= lane_word;
-    staged_marker <= marker_word;
-  end
-
+  // The tracker's writes are registered once for each FIFO and applied a
+  // cycle later, so that each FIFO with its own copy can sit under its
+  // partition's pins, far from the lanes. A FIFO holds 15 stored words and
+  // an output register on the partition's pins, and its count includes the
+  // staged writes. Bits 17:16 of an echo are not stored, and are restored on
+  // the way to the output register.
   for (genvar part = 0; part < 4; part++) begin : g_fifo
+    logic [1:0][29:0]             staged_word;
+    logic [29:0]                  staged_marker;
     logic [STORE_DEPTH-1:0][29:0] entry;
     logic [3:0]                   write_pointer;
     logic [3:0]                   write_pointer_plus1;
@@ -427,6 +422,14 @@ module rar_echo_steer (
     assign write_count  = {write_second, write_first & !write_second};
     assign pop          = output_valid & part_ready[part];
     assign count_kept   = count + {3'b000, write_count};
+
+    rar_fifo_stage u_stage (
+      .clk           (clk),
+      .lane_word     (lane_word),
+      .marker_word   (marker_word),
+      .staged_word   (staged_word),
+      .staged_marker (staged_marker)
+    );
 
     // The partition's ready arrives late, so it only selects between values
     // formed without it.

@@ -35,6 +35,10 @@ endif
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/rar_top/flow.sdc
 export RAR_SDC        = $(SDC_FILE)
 
+# Each copy of this module holds registers equal to its siblings', which
+# synthesis would merge into one if the hierarchy were flattened.
+export SYNTH_KEEP_MODULES = rar_fifo_stage
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
