@@ -55,13 +55,43 @@ check-floorplan:
 
 # The top reads the partition's early abstract, written after its clock tree.
 top-synth: place-ci
-	$(MAKE) -C flow part-abstract top-synth NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow part-abstract top-synth NUM_CORES=$(NUM_CORES) TOP_BLOCK=$(CURDIR)/$(PART_BASE)
 
 # The partition is judged on the database that CI placed, the top on its
-# synthesized netlist.
+# synthesized netlist with the partition's early abstract.
 early: place-ci top-synth
 	$(SIGNOFF) run signoff/rar_part.toml -j $(NUM_CORES) --early $(PART_BASE)/3_place.odb --out build/signoff/early-rar_part
-	$(SIGNOFF) run signoff/rar_top.toml -j $(NUM_CORES) --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/early-rar_top
+	$(SIGNOFF) run signoff/rar_top.toml -j $(NUM_CORES) --early $(TOP_BASE)/1_2_yosys.v -D partition=$(PART_BASE) \
+	  --out build/signoff/early-rar_top
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Both levels are built to their filled GDS, then judged by signoff and by
+# the project's own checks. Every step runs even after an earlier one failed,
+# so that one run records every verdict, and build/signoff/summary.txt lists
+# them. The target fails unless every verdict is a pass, or OPEN with all
+# misses on the pending list.
+SIGNOFF_SUMMARY = build/signoff/summary.txt
+OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
+SIGNOFF_ARGS   ?=
+
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) -C flow release NUM_CORES=$(NUM_CORES)
+	echo "make signoff at $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(SIGNOFF_SUMMARY); \
+	done
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$check: $$verdict" >> $(SIGNOFF_SUMMARY); \
+	done
+	cat $(SIGNOFF_SUMMARY)
+	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -14,7 +14,8 @@ KIT  = $(FLOW_HOME)/platforms/ihp-sg13g2
 ORFS = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 PART_FILL = $(BUILD)/rar_part/fill.json
 PART = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_part/config.mk WORK_HOME=$(BUILD)/rar_part FILL_CONFIG=$(PART_FILL)
-TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/rar_top
+TOP_BLOCK ?= $(BUILD)/rar_part/views
+TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/rar_top BLOCK_RESULTS=$(TOP_BLOCK)
 
 PART_RESULTS = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/base
 TOP_RESULTS  = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/base
@@ -100,6 +101,43 @@ part-views:
 	  $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/part_views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
+	cp $(PART_FILLED) $(BUILD)/rar_part/views/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Density fill
+# ----------------------------------------------------------------------------
+
+# The kit's density rules need Activ, GatPoly and metal fill beyond the
+# flow's metal fill. It is added to the streamed GDS alone, in the top cell.
+FILL        = klayout -b -r $(ROOT)/flow/scripts/density_fill.py
+PART_FILLED = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
+TOP_FILLED  = $(TOP_RESULTS)/6_final_fill.gds
+
+.PHONY: part-fill top-fill
+part-fill:
+	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$(PART_FILLED) -rd topcell=rar_part
+
+top-fill:
+	$(FILL) -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top
+
+# ----------------------------------------------------------------------------
+# Release build
+# ----------------------------------------------------------------------------
+
+# Both levels from RTL to their filled GDS, in order: the partition's
+# routing and repair, its views, then the top on those views.
+.PHONY: part-release top-release release
+part-release:
+	$(MAKE) part-route
+	$(MAKE) part-eco
+	$(MAKE) part-fill
+	$(MAKE) part-views
+
+top-release:
+	$(MAKE) top-final
+	$(MAKE) top-fill
+
+release: part-release top-release
 
 # Early abstract
 # Each corner's timing view is written in a session of its own, because with
@@ -151,7 +189,7 @@ top-route: views $(PART_STUB)
 
 # Until the partition's layout exists, its cell stays empty in the top's GDS.
 # The platform sets GDS_ALLOW_EMPTY itself, so it is given on the command line.
-TOP_PART_GDS = $(or $(BLOCK_RESULTS),$(PART_RESULTS))/6_final.gds
+TOP_PART_GDS = $(TOP_BLOCK)/6_final.gds
 
 top-final: views $(PART_STUB)
 	$(TOP) finish $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)

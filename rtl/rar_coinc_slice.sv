@@ -9,8 +9,8 @@
 // settings change one cycle after the acknowledge is raised; settings are
 // changed only while no frame is running (doc/interface.rst, section 7.4),
 // and no readout runs within the clear sweep that follows rst_n.
-// The flow keeps this module's hierarchy, so that synthesis does not merge
-// the four slices' copies into one register.
+// Hierarchical synthesis keeps each slice a module of its own, so the four
+// copies are not merged into one register.
 
 module rar_coinc_slice (
   input  logic            clk,

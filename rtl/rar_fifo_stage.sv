@@ -4,9 +4,9 @@
 //
 // The tracker's writes are registered once for each partition FIFO, so that
 // the register sits at its FIFO, under the partition's pins, and the long
-// wire from the tracker across the spine has a cycle to itself. The flow
-// keeps this module's hierarchy, so that synthesis does not merge the four
-// equal copies into one register.
+// wire from the tracker across the spine has a cycle to itself.
+// Hierarchical synthesis keeps each copy a module of its own, so the four
+// equal copies are not merged into one register.
 
 module rar_fifo_stage (
   input  logic             clk,

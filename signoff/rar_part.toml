@@ -14,7 +14,7 @@ stage   = "6_final"
 [files]
 synth = "$flow/base/1_2_yosys.v"
 odb   = "$flow/$variant/$stage.odb"
-gds   = "$flow/$variant/6_final.gds"
+gds   = "$flow/$variant/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -7,13 +7,13 @@ design  = "design.json"
 
 [vars]
 results   = "build/flow/rar_top/results/ihp-sg13g2/rar_top/base"
-partition = "build/flow/rar_part/results/ihp-sg13g2/rar_part/base"
+partition = "build/flow/rar_part/views"
 stage     = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/$stage.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

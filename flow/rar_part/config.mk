@@ -19,10 +19,6 @@ endif
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/rar_part/flow.sdc
 export RAR_SDC        = $(SDC_FILE)
 
-# Each copy of this module holds registers equal to its siblings', which
-# synthesis would merge into one if the hierarchy were flattened.
-export SYNTH_KEEP_MODULES = rar_coinc_slice
-
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

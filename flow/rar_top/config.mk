@@ -11,10 +11,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The top is placed on an early abstract of the partition, written from the
-# partition's placed database one corner at a time.
+# The views of the routed partition, one corner written in each session. An
+# early abstract of the partition's tree stage serves as well
+# (BLOCK_RESULTS set to the partition's base results).
 export BLOCK_MASTER     = rar_part
-export BLOCK_RESULTS   ?= $(PROJECT_ROOT)/build/flow/rar_part/results/ihp-sg13g2/rar_part/base
+export BLOCK_RESULTS   ?= $(PROJECT_ROOT)/build/flow/rar_part/views
 export BLOCK_LEF_VIEWS  = $(BLOCK_RESULTS)/rar_part.lef
 export BLOCK_SLOW_VIEWS = $(BLOCK_RESULTS)/rar_part_slow.lib
 export BLOCK_FAST_VIEWS = $(BLOCK_RESULTS)/rar_part_fast.lib
@@ -34,10 +35,6 @@ ifeq ($(strip $(TOP_RTL)),)
 endif
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/rar_top/flow.sdc
 export RAR_SDC        = $(SDC_FILE)
-
-# Each copy of this module holds registers equal to its siblings', which
-# synthesis would merge into one if the hierarchy were flattened.
-export SYNTH_KEEP_MODULES = rar_fifo_stage
 
 # ----------------------------------------------------------------------------
 # Floorplan

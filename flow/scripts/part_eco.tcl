@@ -46,6 +46,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # capacitance are repaired with a margin.
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+
 # Fanout
 # The resizer leaves nets into SRAM pins at nine loads, so the loads past
 # the seventh move behind a buffer of their own.

@@ -28,6 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
