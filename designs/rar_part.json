@@ -15,6 +15,7 @@
     "rtl/rar_mbist.sv",
     "rtl/rar_coinc_slice.sv",
     "rtl/rar_coinc.sv",
+    "rtl/rar_fanout_copy.sv",
     "rtl/rar_peak.sv",
     "rtl/rar_result_out.sv",
     "rtl/rar_part.sv"

@@ -73,10 +73,10 @@ part-final: views $(PART_FILL)
 # Timing repair on the routed partition
 # The eco variant starts from the base flow's 5_route database, so a change
 # of the repair reruns only this stage and the fill, report and GDS after it.
-ECO_HOLD_MARGIN   ?= 0.02
+ECO_HOLD_MARGIN   ?= 0.05
 ECO_LONG_NET      ?= 80
 ECO_LONG_NET_CELL ?= sg13g2_buf_4
-ECO_DESIGN_MARGIN ?= 20
+ECO_DESIGN_MARGIN ?= 35
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) \
                ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
 

@@ -139,10 +139,25 @@ module rar_peak (
   // Bins arrive in rising order except bin 0, which comes last and so wins ties.
   assign insert_bin = closing_base ? 6'd0 : prior_word;
 
+  // Hand-off copies
+  // Each unit's lists and candidates load on a copy of the hand-off flag of
+  // their own, since one register would drive some 300 loads. Hierarchical
+  // synthesis keeps each copy a module of its own, so they are not merged.
+  logic [7:0] handoff_unit;
+
+  for (genvar u = 0; u < 8; u++) begin : g_handoff
+    rar_fanout_copy u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (closing_base),
+      .q     (handoff_unit[u])
+    );
+  end
+
   // In the hand-off cycle the lists still hold the finished pair for the
   // selection buffer, and an insertion of the next pair sees them empty.
-  assign live_top  = handoff ? '0 : top_valid;
-  assign live_next = handoff ? '0 : next_valid;
+  assign live_top  = ~handoff_unit & top_valid;
+  assign live_next = ~handoff_unit & next_valid;
 
   // The base peak bits are set in the one cycle after closing only, so each
   // unit selects its own score without the shared closing flag.
@@ -210,13 +225,15 @@ module rar_peak (
 
       handoff <= closing_base;
 
-      if (handoff) begin
-        candidate_top_valid  <= top_valid;
-        candidate_top_score  <= top_score;
-        candidate_top_bin    <= top_bin;
-        candidate_next_valid <= next_valid;
-        candidate_next_score <= next_score;
-        candidate_next_bin   <= next_bin;
+      for (int u = 0; u < 8; u++) begin
+        if (handoff_unit[u]) begin
+          candidate_top_valid[u]  <= top_valid[u];
+          candidate_top_score[u]  <= top_score[u];
+          candidate_top_bin[u]    <= top_bin[u];
+          candidate_next_valid[u] <= next_valid[u];
+          candidate_next_score[u] <= next_score[u];
+          candidate_next_bin[u]   <= next_bin[u];
+        end
       end
     end
   end

@@ -50,7 +50,8 @@ source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 
 # Fanout
 # The resizer leaves nets into SRAM pins at nine loads, so the loads past
-# the seventh move behind a buffer of their own.
+# the seventh move behind a buffer of their own, placed at the centre of
+# their pins. A macro's outline would put it at the middle of the SRAM.
 set index 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -69,12 +70,12 @@ foreach net [$block getNets] {
   set x 0
   set y 0
   foreach iterm $moved {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set location [list [ord::dbu_to_microns [expr {$x / [llength $moved]}]] [ord::dbu_to_microns [expr {$y / [llength $moved]}]]]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $moved {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $moved {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
     -location $location -buffer_name eco_fanout_$index -net_name eco_fanout_$index
   incr index
 }

@@ -97,6 +97,21 @@ proc drive_port {block net port x y} {
   $buffer setPlacementStatus PLACED
 }
 
+# Scan input port buffered into a new net at a point
+# The ports were buffered before the chains existed, so a scan input would
+# otherwise reach its first flop with no buffer.
+proc buffer_port {block port x y} {
+  set input [port_net $block $port]
+  regsub -all {[^A-Za-z0-9]+} $port "_" suffix
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${suffix}buffer"]
+  set net [odb::dbNet_create $block "${suffix}buffered"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Scan flops by clock
 set domains {}
 set clock_of {}
@@ -210,7 +225,8 @@ dict for {clock indices} $chains {
     }
 
     # Stitch
-    set previous [port_net $block "scan_in\[$index\]"]
+    lassign [center [lindex $order 0]] x y
+    set previous [buffer_port $block "scan_in\[$index\]" $x $y]
     foreach inst $order {
       [pin_of $inst SCD] connect $previous
       [pin_of $inst SCE] connect $scan_enable
