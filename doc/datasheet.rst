@@ -181,7 +181,12 @@ open marker for a half waits until that half has been read out.
 --------------
 
 ``rar_coinc`` adds the three train bytes of each slot in a word as it is read,
-so every word read gives the scores of two pixels for one bin. The picker
+so every word read gives the scores of two pixels for one bin. The scores are
+formed in four slices (``rar_coinc_slice``), one beside each bank's read
+register, and each slice compares against its own copy of ``FLOOR`` and
+``THRESHOLD``. The copies follow the settings one cycle late, which is
+within the settings rule of the interface specification, section 7.4
+(Settings transfer). The picker
 applies the peak rule of the interface specification, section 6.1 (Peak
 rule). Readout interleaves the four quadrants of 64 bins, so the upward
 aliases of a peak can be read before the peak itself. The picker therefore
@@ -327,8 +332,8 @@ than wide. The regions are listed below.
    ================ ============================== ==================================================
    SRAM stack       along the top short edge       SRAM3 lowest to SRAM0 at the edge, all R0, pins
                                                    (Metal2, bottom edge) facing the logic
-   bank channels    below SRAM0, SRAM1 and SRAM2   merge queue, bank datapath and SRAM input delay
-                                                   cells of that bank
+   bank channels    below SRAM0, SRAM1 and SRAM2   merge queue, bank datapath, coincidence slice and
+                                                   SRAM input delay cells of that bank
    side corridors   west and east of the stack,    nets between the channels and the main band,
                     about 60 um each               buffers
    main band        below the stack                echo input, unfolder, readout, coincidence, peak
@@ -377,7 +382,9 @@ the spine give 2,210 um. A margin of 25 um on every side brings the die to
 routing channels.
 
 The echo lanes enter at the west end of the spine, and each partition's FIFO
-lies under that partition's echo pins. The result merge leads to the east
+lies under that partition's echo pins with its own copy of the staged writes
+(``rar_fifo_stage``), so that the wire from the tracker across the spine has a
+cycle of its own. The result merge leads to the east
 edge. The ring enters and leaves through the north channel, and the scan ports
 sit on the south edge. The five VDD and VSS tap pairs are fixed by the chip
 floorplan on TopMetal2, at 25%, 50% and 75% of the width on the north edge

@@ -118,7 +118,8 @@ part-fill:
 	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$(PART_FILLED) -rd topcell=rar_part
 
 top-fill:
-	$(FILL) -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top
+	$(FILL) -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top \
+	  -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 
 # ----------------------------------------------------------------------------
 # Release build

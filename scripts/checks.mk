@@ -15,11 +15,15 @@ CHECK_MODES     = func shift bist
 CHECK_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Databases and sign-off runs
+# The partition's final database is the repair variant's, and the top reads
+# the views written from it.
 CHECK_PART_BASE    = build/flow/rar_part/results/ihp-sg13g2/rar_part/base
 CHECK_TOP_BASE     = build/flow/rar_top/results/ihp-sg13g2/rar_top/base
 CHECK_PART_REPORTS = build/flow/rar_part/reports/ihp-sg13g2/rar_part/base
 CHECK_TOP_REPORTS  = build/flow/rar_top/reports/ihp-sg13g2/rar_top/base
-PART_DB           ?= $(CHECK_PART_BASE)/6_final.odb
+CHECK_PART_FINAL   = build/flow/rar_part/results/ihp-sg13g2/rar_part/eco
+CHECK_PART_VIEWS   = build/flow/rar_part/views
+PART_DB           ?= $(CHECK_PART_FINAL)/6_final.odb
 TOP_DB            ?= $(CHECK_TOP_BASE)/6_final.odb
 PART_SIGNOFF      ?= build/signoff/rar_part
 TOP_SIGNOFF       ?= build/signoff/rar_top
@@ -27,7 +31,7 @@ TOP_SIGNOFF       ?= build/signoff/rar_top
 # Liberty of a corner: the kit's SRAM views stop at -55 C
 stdcell_lib   = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
 sram_lib      = $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_$(subst m40C,m55C,$(1)).lib
-partition_lib = $(CHECK_PART_BASE)/rar_part_$(firstword $(subst _, ,$(1))).lib
+partition_lib = $(CHECK_PART_VIEWS)/rar_part_$(firstword $(subst _, ,$(1))).lib
 
 # Specification targets
 TARGET_UTILIZATION_PCT       = 56
