@@ -71,28 +71,37 @@ part-final: views $(PART_FILL)
 	$(PART) finish
 
 # Timing repair on the routed partition
-# The eco variant starts from the base flow's 5_route database, so a change
-# of the repair reruns only this stage and the fill, report and GDS after it.
+# Each round repairs the routed database of the round before it with that
+# database's own extraction, and writes the 5_route stage of its own
+# variant: eco from the base flow, then eco2 from eco. A change of the
+# repair reruns only these stages and the fill, report and GDS after them.
 ECO_HOLD_MARGIN   ?= 0.05
+ECO_SETUP_MARGIN  ?= 0.05
 ECO_LONG_NET      ?= 80
 ECO_LONG_NET_CELL ?= sg13g2_buf_4
 ECO_DESIGN_MARGIN ?= 35
-ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) \
-               ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) \
+               ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
+
+# eco_round LEVEL FROM TO: extraction, then repair
+define eco_round
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+endef
 
 .PHONY: part-eco
 part-eco: $(PART_FILL)
 	test -f $(PART_RESULTS)/5_route.odb
-	$(PART) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/part_eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
-	$(PART) FLOW_VARIANT=eco $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/part_eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	$(PART) FLOW_VARIANT=eco do-finish do-gds
+	$(call eco_round,$(PART),base,eco)
+	$(call eco_round,$(PART),eco,eco2)
+	$(PART) FLOW_VARIANT=eco2 do-finish do-gds
 
 # Views of the routed partition
 # Each corner is written in a session of its own, because with several
 # corners loaded every timing model gets the slow clock-to-output. They land
 # in build/flow/rar_part/views.
 VIEW_CORNERS = slow typ fast
-VIEW_VARIANT = eco
+VIEW_VARIANT = eco2
 
 .PHONY: part-views
 part-views:

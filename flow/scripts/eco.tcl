@@ -1,13 +1,13 @@
 # ============================================================================
-# part_eco.tcl : timing repair on the routed partition
+# eco.tcl : timing repair on a routed level
 # ============================================================================
 
-# The routed database of the base flow is repaired in place and written as
-# the 5_route stage of the eco variant, whose fill, report and GDS stages the
-# flow then runs as usual.
+# The routed database of the variant ECO_FROM (the base flow, or an earlier
+# round) is repaired and written as the 5_route stage of this variant, whose
+# fill, report and GDS stages the flow then runs as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set base [file join [file dirname $::env(RESULTS_DIR)] base]
+set base [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
 read_db $base/5_route.odb
 set block [ord::get_db_block]
 
@@ -30,10 +30,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Only new and resized cells and decap may move, so every other cell is
-# locked for the legalizer and freed again after it. Decap gives way to the
-# new cells, because the rows have no other room near them.
-# Plain fill goes, decap stays. remove_fillers would take the decap too,
+# Only new and resized cells may move, so every other cell is locked for
+# the legalizer and freed again after it. Plain fill goes, and decap stays
+# but beside new cells (below). remove_fillers would take all decap too,
 # since its cells are spacers as well.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
@@ -134,12 +133,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Room for new cells
+# In full rows the legalizer could not move decap far enough for the new
+# and resized cells (DPL-0036 at the top), so decap within 6 um of each of
+# them goes, and every other cell, decap included, stays where it is. The
+# share left is reported by the flow's checks.
+set reach [ord::microns_to_dbu 6.0]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} continue
+  set box [$inst getBBox]
+  lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(DECAP_CELLS)} continue
+  set box [$inst getBBox]
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+utl::info FLW 992 "$cleared decap cells cleared beside [llength $changed] new or resized cells"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -1,5 +1,5 @@
 # ============================================================================
-# part_eco_spef.tcl : parasitics of the routed partition for its repair
+# eco_spef.tcl : parasitics of a routed level for its repair
 # ============================================================================
 
 # Extraction drops the router's patches from the wires it reads, so it runs
@@ -8,7 +8,7 @@
 # the fast corner 12% less.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join [file dirname $::env(RESULTS_DIR)] base]/5_route.odb
+read_db [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]/5_route.odb
 file mkdir $::env(RESULTS_DIR)
 
 define_process_corner -ext_model_index 0 X
