@@ -83,8 +83,9 @@ ECO_DESIGN_MARGIN ?= 35
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) \
                ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
 
-# eco_round LEVEL FROM TO: extraction, then repair
+# eco_round LEVEL FROM TO: metal fill of the round before, extraction, repair
 define eco_round
+$(1) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 endef
@@ -120,14 +121,14 @@ part-views:
 # flow's metal fill. It is added to the streamed GDS alone, in the top cell.
 FILL        = klayout -b -r $(ROOT)/flow/scripts/density_fill.py
 PART_FILLED = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
-TOP_FILLED  = $(TOP_RESULTS)/6_final_fill.gds
+TOP_FILLED  = $(TOP_ECO_RESULTS)/6_final_fill.gds
 
 .PHONY: part-fill top-fill
 part-fill:
 	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$(PART_FILLED) -rd topcell=rar_part
 
 top-fill:
-	$(FILL) -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top \
+	$(FILL) -rd input=$(TOP_ECO_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top \
 	  -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 
 # ----------------------------------------------------------------------------
@@ -144,7 +145,8 @@ part-release:
 	$(MAKE) part-views
 
 top-release:
-	$(MAKE) top-final
+	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-fill
 
 release: part-release top-release
@@ -203,6 +205,15 @@ TOP_PART_GDS = $(TOP_BLOCK)/6_final.gds
 
 top-final: views $(PART_STUB)
 	$(TOP) finish $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
+
+# Timing repair on the routed top, one round from the base flow
+TOP_ECO_RESULTS = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco
+
+.PHONY: top-eco
+top-eco: views $(PART_STUB)
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(call eco_round,$(TOP),base,eco)
+	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Early drop estimate
 # The placed top with the partitions' currents spread over their pin straps,

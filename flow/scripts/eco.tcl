@@ -172,7 +172,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where logic alone fills the rows, the new cells find no room with their
+# neighbours locked, so the legalizer then runs again with every cell free.
+if {[catch {detailed_placement}]} {
+  utl::warn FLW 991 "legalization failed with [llength $locked] cells locked, repeated with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

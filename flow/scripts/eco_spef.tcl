@@ -8,7 +8,12 @@
 # the fast corner 12% less.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]/5_route.odb
+
+# The database with the flow's metal fill is read, because the fill couples
+# to long nets as it does in sign-off. Without it, the repair read a path
+# that sign-off failed by 0.44 ns as passing. Its nets are those of the
+# routed database that the repair reads.
+read_db [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]/6_1_fill.odb
 file mkdir $::env(RESULTS_DIR)
 
 define_process_corner -ext_model_index 0 X
