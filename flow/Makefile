@@ -20,6 +20,15 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/r
 PART_RESULTS = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/base
 TOP_RESULTS  = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/base
 
+# Final databases: the partition's second repair round, the top's first
+VIEW_VARIANT    = eco2
+PART_ECO_DB     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final.odb
+PART_FILLED     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
+PART_VIEWS      = $(BUILD)/rar_part/views
+TOP_ECO_RESULTS = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco
+TOP_ECO_DB      = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_FILLED      = $(TOP_ECO_RESULTS)/6_final_fill.gds
+
 # ----------------------------------------------------------------------------
 # SRAM views
 # ----------------------------------------------------------------------------
@@ -90,9 +99,12 @@ $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spe
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 endef
 
+ECO_SCRIPTS = $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_spef.tcl $(ROOT)/flow/scripts/clock_leaves.tcl
+
 .PHONY: part-eco
-part-eco: $(PART_FILL)
-	test -f $(PART_RESULTS)/5_route.odb
+part-eco: $(PART_ECO_DB)
+
+$(PART_ECO_DB): $(PART_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(PART_FILL)
 	$(call eco_round,$(PART),base,eco)
 	$(call eco_round,$(PART),eco,eco2)
 	$(PART) FLOW_VARIANT=eco2 do-finish do-gds
@@ -102,16 +114,17 @@ part-eco: $(PART_FILL)
 # corners loaded every timing model gets the slow clock-to-output. They land
 # in build/flow/rar_part/views.
 VIEW_CORNERS = slow typ fast
-VIEW_VARIANT = eco2
+
 
 .PHONY: part-views
-part-views:
-	test -f $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final.odb
+part-views: $(PART_VIEWS)/6_final.gds
+
+$(PART_VIEWS)/6_final.gds: $(PART_ECO_DB) $(PART_FILLED) $(ROOT)/flow/scripts/part_views.tcl $(ROOT)/constraints/rar_part/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/part_views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done
-	cp $(PART_FILLED) $(BUILD)/rar_part/views/6_final.gds
+	cp $(PART_FILLED) $@
 
 # ----------------------------------------------------------------------------
 # Density fill
@@ -120,15 +133,16 @@ part-views:
 # The kit's density rules need Activ, GatPoly and metal fill beyond the
 # flow's metal fill. It is added to the streamed GDS alone, in the top cell.
 FILL        = klayout -b -r $(ROOT)/flow/scripts/density_fill.py
-PART_FILLED = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
-TOP_FILLED  = $(TOP_ECO_RESULTS)/6_final_fill.gds
 
 .PHONY: part-fill top-fill
-part-fill:
-	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$(PART_FILLED) -rd topcell=rar_part
+part-fill: $(PART_FILLED)
+top-fill: $(TOP_FILLED)
 
-top-fill:
-	$(FILL) -rd input=$(TOP_ECO_RESULTS)/6_final.gds -rd output=$(TOP_FILLED) -rd topcell=rar_top \
+$(PART_FILLED): $(PART_ECO_DB) $(ROOT)/flow/scripts/density_fill.py
+	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$@ -rd topcell=rar_part
+
+$(TOP_FILLED): $(TOP_ECO_DB) $(ROOT)/flow/scripts/density_fill.py
+	$(FILL) -rd input=$(TOP_ECO_RESULTS)/6_final.gds -rd output=$@ -rd topcell=rar_top \
 	  -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 
 # ----------------------------------------------------------------------------
@@ -206,12 +220,13 @@ TOP_PART_GDS = $(TOP_BLOCK)/6_final.gds
 top-final: views $(PART_STUB)
 	$(TOP) finish $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
-# Timing repair on the routed top, one round from the base flow
-TOP_ECO_RESULTS = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco
+# Timing repair on the routed top, one round from the base flow, on the
+# partition's final views
 
 .PHONY: top-eco
-top-eco: views $(PART_STUB)
-	test -f $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_ECO_DB)
+
+$(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)/*.lib $(TOP_BLOCK)/6_final.gds) | views $(PART_STUB)
 	$(call eco_round,$(TOP),base,eco)
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 

@@ -5,15 +5,17 @@
 include = "signoff/rar_top.limits.toml"
 design  = "design.json"
 
+# The layout is the eco variant's, which repairs the routed base design.
 [vars]
-results   = "build/flow/rar_top/results/ihp-sg13g2/rar_top/base"
+flow      = "build/flow/rar_top/results/ihp-sg13g2/rar_top"
+variant   = "eco"
 partition = "build/flow/rar_part/views"
 stage     = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb   = "$results/$stage.odb"
-gds   = "$results/6_final_fill.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb   = "$flow/$variant/$stage.odb"
+gds   = "$flow/$variant/6_final_fill.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
