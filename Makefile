@@ -69,23 +69,32 @@ early: place-ci top-synth
 # ----------------------------------------------------------------------------
 
 # Both levels are built to their filled GDS, then judged by signoff and by
-# the project's own checks. Every step runs even after an earlier one failed,
-# so that one run records every verdict, and build/signoff/summary.txt lists
-# them. The target fails unless every verdict is a pass, or OPEN with all
-# misses on the pending list.
+# the project's own checks. The partition is judged while the top is built
+# on its views. Every step runs even after an earlier one failed, so that
+# one run records every verdict, and build/signoff/summary.txt lists them.
+# The target fails unless every verdict is a pass, or OPEN with all misses
+# on the pending list.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
 SIGNOFF_ARGS   ?=
 
+# judge LEVEL THREADS: one sign-off run and its verdict line
+define judge
+$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+echo "$(1): $$(tail -1 build/signoff/$(1).log)" > build/signoff/$(1).verdict
+endef
+
 signoff:
 	mkdir -p build/signoff
-	$(MAKE) -C flow release NUM_CORES=$(NUM_CORES)
-	echo "make signoff at $$(git rev-parse --short HEAD)" > $(SIGNOFF_SUMMARY)
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$$level \
-	    > build/signoff/$$level.log 2>&1; \
-	  echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(SIGNOFF_SUMMARY); \
-	done
+	echo "make signoff from $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M') UTC" > $(SIGNOFF_SUMMARY)
+	git status --short --untracked-files=no >> $(SIGNOFF_SUMMARY)
+	rm -f build/signoff/*.verdict
+	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES)
+	{ $(call judge,rar_part,$(NUM_CORES)); } & \
+	$(MAKE) -C flow top-release NUM_CORES=$(NUM_CORES); \
+	wait
+	$(call judge,rar_top,$(NUM_CORES))
+	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict >> $(SIGNOFF_SUMMARY)
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$check: $$verdict" >> $(SIGNOFF_SUMMARY); \
