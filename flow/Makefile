@@ -20,8 +20,8 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/r
 PART_RESULTS = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/base
 TOP_RESULTS  = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/base
 
-# Final databases: the partition's second repair round, the top's first
-VIEW_VARIANT    = eco2
+# Final databases: the repair variants of both levels
+VIEW_VARIANT    = eco
 PART_ECO_DB     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final.odb
 PART_FILLED     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
 PART_VIEWS      = $(BUILD)/rar_part/views
@@ -80,10 +80,13 @@ part-final: views $(PART_FILL)
 	$(PART) finish
 
 # Timing repair on the routed partition
-# Each round repairs the routed database of the round before it with that
+# A round repairs the routed database of the variant before it with that
 # database's own extraction, and writes the 5_route stage of its own
-# variant: eco from the base flow, then eco2 from eco. A change of the
-# repair reruns only these stages and the fill, report and GDS after them.
+# variant. The partition takes one round (eco from the base flow): a second
+# one (eco2 from eco) read its new buffers' nets without parasitics and
+# left sign-off's setup at -1.371 ns, against -0.50 ns after one round. A
+# change of the repair reruns only these stages and the fill, report and
+# GDS after them.
 ECO_HOLD_MARGIN   ?= 0.05
 ECO_SETUP_MARGIN  ?= 0.05
 ECO_LONG_NET      ?= 80
@@ -106,8 +109,7 @@ part-eco: $(PART_ECO_DB)
 
 $(PART_ECO_DB): $(PART_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(PART_FILL)
 	$(call eco_round,$(PART),base,eco)
-	$(call eco_round,$(PART),eco,eco2)
-	$(PART) FLOW_VARIANT=eco2 do-finish do-gds
+	$(PART) FLOW_VARIANT=eco do-finish do-gds
 
 # Views of the routed partition
 # Each corner is written in a session of its own, because with several

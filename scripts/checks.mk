@@ -15,13 +15,13 @@ CHECK_MODES     = func shift bist
 CHECK_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Databases and sign-off runs
-# The final databases are the repair variants' (the partition's second
-# round, the top's first), and the top reads the partition's views.
+# The final databases are the repair variants', and the top reads the
+# partition's views.
 CHECK_PART_BASE    = build/flow/rar_part/results/ihp-sg13g2/rar_part/base
 CHECK_TOP_BASE     = build/flow/rar_top/results/ihp-sg13g2/rar_top/base
 CHECK_PART_REPORTS = build/flow/rar_part/reports/ihp-sg13g2/rar_part/base
 CHECK_TOP_REPORTS  = build/flow/rar_top/reports/ihp-sg13g2/rar_top/base
-CHECK_PART_FINAL   = build/flow/rar_part/results/ihp-sg13g2/rar_part/eco2
+CHECK_PART_FINAL   = build/flow/rar_part/results/ihp-sg13g2/rar_part/eco
 CHECK_TOP_FINAL    = build/flow/rar_top/results/ihp-sg13g2/rar_top/eco
 CHECK_PART_VIEWS   = build/flow/rar_part/views
 PART_DB           ?= $(CHECK_PART_FINAL)/6_final.odb

@@ -5,11 +5,10 @@
 include = "signoff/rar_part.limits.toml"
 design  = "designs/rar_part.json"
 
-# The layout is the eco2 variant's, the second repair round of the routed
-# base design.
+# The layout is the eco variant's, which repairs the routed base design.
 [vars]
 flow    = "build/flow/rar_part/results/ihp-sg13g2/rar_part"
-variant = "eco2"
+variant = "eco"
 stage   = "6_final"
 
 [files]

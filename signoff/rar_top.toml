@@ -17,6 +17,11 @@ synth = "$flow/base/1_2_yosys.v"
 odb   = "$flow/$variant/$stage.odb"
 gds   = "$flow/$variant/6_final_fill.gds"
 
+# The kit's extra rules are left out as at a release, since the top has
+# over 10,000 cells, and with them its deck ran over an hour.
+[decks]
+extra_rules = false
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
