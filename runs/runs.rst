@@ -25,6 +25,10 @@ abstract are marked (est).
    rar_part-signoff-1   sign-off        -0.599     \-         +0.046    0        8 density 1.0595 die   ac07654
    top-ir-early         floorplan       \-         \-         \-        \-       \-        4.968 die    ac07654
    rar_top-route-1      GDS (est)       -0.664 est \-         +0.015    0        not run   4.968 die    ac07654
+   rar_part-route-2     GDS (ECO)       -0.730     -18.42     -0.015    0        not run   1.0709 die   4100b32
+   rar_top-trial-1      detailed route  -1.114     -29.55     \-        0        not run   5.0547 die   e546241
+   release-1 rar_part   sign-off        -0.442     -0.44      +0.039    0        TM2.c     1.0709 die   e546241
+   release-1 rar_top    sign-off        -0.147     -0.85      met       0        not run   5.0547 die   e546241
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 ``rar_part-signoff-1`` ran on the ECO database before its decap fix; the
