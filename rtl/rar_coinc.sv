@@ -40,14 +40,13 @@ module rar_coinc (
     );
   end
 
-  always_comb begin
-    for (int u = 0; u < 8; u++) begin
-      step_score[u]   = slice_score[u % 4][u / 4];
-      step_qualify[u] = slice_qualify[u % 4][u / 4];
-    end
-    step_saturated = {|{slice_full[3][1], slice_full[2][1], slice_full[1][1], slice_full[0][1]},
-                      |{slice_full[3][0], slice_full[2][0], slice_full[1][0], slice_full[0][0]}};
+  for (genvar u = 0; u < 8; u++) begin : g_unit
+    assign step_score[u]   = slice_score[u % 4][u / 4];
+    assign step_qualify[u] = slice_qualify[u % 4][u / 4];
   end
+
+  assign step_saturated = {|{slice_full[3][1], slice_full[2][1], slice_full[1][1], slice_full[0][1]},
+                           |{slice_full[3][0], slice_full[2][0], slice_full[1][0], slice_full[0][0]}};
 
   // Step register
   always_ff @(posedge clk or negedge rst_n) begin
