@@ -12,42 +12,49 @@ placed four times under the top, `rar_top`.
 
 ## Targets and measured results
 
-The design is **not signed off**: no level has given `SIGNOFF PASS` yet, and
-every open item stands in `signoff/pending` with its figure. The table gives
-each target of the specification against the latest measurement, with the run
-record under `runs/` and the commit of its sources. Figures marked as
-estimates rest on placement parasitics or on the partition's early abstract.
+The design is **not signed off**. The last `make signoff` (run
+`release-2`, from commit `e5d6df9`) gave `SIGNOFF OPEN` for `rar_part`:
+every check passed or failed only on an item of `signoff/pending`. The top's
+results in the table are from run `release-1` until `release-2` reaches it.
+The table gives each target of the specification against the latest
+measurement, with the run record under `runs/` and the commit of its
+sources. Figures marked as estimates rest on placement parasitics.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, spec intervals | at least 1,600 echoes per 1,000 cycles | 1,753 | bench `workload` | `9b13b62` |
-| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | bench `workload58` | `9b13b62` |
-| Partition size | about 17,000 cells | 17,374 at `MERGE_DEPTH` 5 | sizing-1 | `2ca0bd4` |
-| Top size, own cells | about 12,000 cells | 16,529 | sizing-1 | `ec33556` |
-| Partition starting utilization | 56% | 55.97% | rar_part-place-1 | `445380e` |
-| Partition outline, aspect | at most 1.6:1 | 1004.64 x 1054.62 um, 1.05 | rar_part-place-1 | `445380e` |
-| Top outline | two rows around a spine | 2089.44 x 2377.62 um | rar_top-place-1 | `445380e` |
-| Channels between partitions | at most 40 um | 39.84 um | rar_top-place-1 | `445380e` |
-| Placed setup, partition (estimate) | within 5% of 7.299 ns | +0.74 ns | rar_part-place-1 | `ec33556` |
-| Placed setup, top (estimate) | within 5% of 7.299 ns | +0.66 ns | rar_top-place-1 | `445380e` |
-| Routed setup, partition, slow | at least 0 | -0.864 ns, 12 endpoints | rar_part-eco-1 | `ac07654` |
-| Routed hold, partition, fast | at least 0 | +0.046 ns | rar_part-eco-1 | `ac07654` |
-| Routed setup, top, slow (estimate) | at least 0 | -0.664 ns, 34 endpoints | rar_top-route-1 | `ac07654` |
-| Routed hold, top (estimate) | at least 0 | +0.015 ns | rar_top-route-1 | `ac07654` |
-| Static IR, partition | 0.6% | 0.124% at 70.5 mW | rar_part-signoff-1 | `ac07654` |
-| Static IR, top (estimate) | 1.0% | 0.81% (9.67 mV) at 220 mW | top-ir-early | `ac07654` |
-| Decap share of free sites | at least 50% | 60.7% partition, 55.1% top | rar_part-eco-1, rar_top-route-1 | `ac07654` |
-| Spare cells | 2% of cell area, every cell within 150 um | 2.05%, all within reach (partition) | rar_part-eco-1 | `ac07654` |
-| Antenna, router violations | none | 0 and 0 (partition) | rar_part-route-1 | `ac07654` |
-| DRC, LVS | no error | partition LVS passes, DRC density rules only; top not run on a full GDS | rar_part-signoff-1 | `ac07654` |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 | CI | `9b13b62` |
-| Coverage | 90% lines and branches | passes on both levels | CI | `9b13b62` |
+| Sustained rate, spec intervals | at least 1,600 echoes per 1,000 cycles | 1,753 | release-2 (bench `workload`) | `e546241` |
+| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-2 (bench `workload58`) | `e546241` |
+| Partition size | about 17,000 cells | 17,499 synthesized, 21,940 placed | release-2 | `e546241` |
+| Top size, own cells | about 12,000 cells | 17,944 synthesized | release-1 | `e546241` |
+| Partition starting utilization | 56% | 55.82% | release-2 (`2_outline.rpt`) | `e546241` |
+| Partition outline | aspect at most 1.6:1 | die 1004.64 x 1065.96 um, core 984.48 x 1043.28 um | release-2 | `e546241` |
+| Top outline | two rows around a spine | die 2089.44 x 2419.20 um, core 2049.12 x 2373.84 um | release-2 | `e546241` |
+| Channels between partitions | at most 40 um | 39.84 um | release-2 | `e546241` |
+| Setup, partition, slow | at least 0 | -0.50 ns, 1 endpoint (MBIST address counter) | release-2 | `e5d6df9` |
+| Hold, partition, fast | at least 0 | +0.042 ns | release-2 | `e5d6df9` |
+| Clock-pin slew, partition, typical | at most 150 ps | 40.0 ps | release-2 | `e5d6df9` |
+| Setup, top, slow | at least 0 | -0.147 ns, 12 endpoints (base top, before its ECO) | release-1 | `e546241` |
+| Static IR, partition | 0.6% | 0.157% at 71.75 mW | release-2 | `e5d6df9` |
+| Static IR, top | 1.0% | 1.29% (VSS), 1.27% (VDD): missed | release-1 | `e546241` |
+| Antenna, router violations | none | 0 and 0 (both levels) | release-1, release-2 | `e546241` |
+| DRC | no error | partition: TopMetal2 density (TM2.c) only, which the partition cannot meet with its supply on TopMetal1 | release-2 | `e5d6df9` |
+| LVS | no error | partition passes; top open while the partition's DRC is open | release-2, release-1 | `e5d6df9` |
+| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-1, release-2 | `e546241` |
+| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%; top passes | release-2, release-1 | `e546241` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches (partition) | release-2 | `e546241` |
 
-The setup misses of the partition lie in the coincidence cone, whose inputs
-come from the read registers of banks stacked along the SRAMs; the top's lie
-between the echo staging registers and the four partition FIFOs across the
-spine. Both are the next work, together with Activ and metal fill for the
-density rules and the top's run on the routed partition.
+Decap share, spare cells and their reach, channel widths, flat timing
+across the hierarchy, clock-path slew and IR at 1.25 times the workload's
+power are measured by the project's own checks at the end of
+`make signoff`; their verdicts are in `runs/release-2.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit `fe56dc4`. The layouts of run `release-2` were
+synthesized from `e546241`, whose RTL differs only in how `rar_coinc` maps
+its slices to units (a generate loop in place of a loop in `always_comb`,
+which Icarus could not elaborate); sign-off's equivalence check passes
+between the frozen RTL and that netlist.
 
 ## Layout of the repository
 
@@ -83,3 +90,20 @@ check on both levels, takes `rar_part` through placement with the flow's stop
 checks, holds the placed partition to the floorplan and scan targets (and shows
 that check failing on a damaged copy), and runs `signoff run --early` on both
 levels. `.ci/run` installs what is missing and calls it.
+
+## Sign-off build
+
+```
+make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+```
+
+`make signoff` builds both levels from the RTL to their filled GDS (the
+partition's route, one ECO round, density fill and views written one corner
+per session; the top on those views, its ECO round and fill), runs
+`signoff` on `signoff/rar_part.toml` while the top is built and then on
+`signoff/rar_top.toml`, and runs the project's own checks: four-state
+simulation, scan shift simulation of every chain in the final netlists,
+flat timing across the hierarchy in every mode and corner, and the targets
+that `signoff` does not measure. Each verdict goes to
+`build/signoff/summary.txt`. Stages are redone only when their inputs are
+newer. From an empty `build/` it takes about three hours at eight threads.
