@@ -173,13 +173,30 @@ foreach inst [$block getInsts] {
   }
 }
 # Where logic alone fills the rows, the new cells find no room with their
-# neighbours locked, so the legalizer then runs again with every cell free.
+# neighbours locked, so the legalizer then runs again with every cell free
+# and the decap within 20 um of each new or resized cell removed. With only
+# the first, two registers beside the top's echo inputs still found no room.
 if {[catch {detailed_placement}]} {
-  utl::warn FLW 991 "legalization failed with [llength $locked] cells locked, repeated with every cell free"
+  set count [llength $locked]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   set locked {}
+  set reach [ord::microns_to_dbu 20.0]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(DECAP_CELLS)} continue
+    set box [$inst getBBox]
+    foreach area $changed {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
+  }
+  utl::warn FLW 991 "legalization failed with $count cells locked, repeated with every cell free and $cleared more decap cells cleared"
   detailed_placement
 }
 foreach inst $locked {
