@@ -29,7 +29,12 @@ abstract are marked (est).
    rar_top-trial-1      detailed route  -1.114     -29.55     \-        0        not run   5.0547 die   e546241
    release-1 rar_part   sign-off        -0.442     -0.44      +0.039    0        TM2.c     1.0709 die   e546241
    release-1 rar_top    sign-off        -0.147     -0.85      met       0        not run   5.0547 die   e546241
+   release-2 rar_part   sign-off        -0.50      -0.50      +0.042    0        TM2.c     1.0709 die   e5d6df9
+   release-2 rar_top    ECO failed      \-         \-         \-        0        not run   5.0547 die   e5d6df9
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
+
+Layout pictures are drawn from the filled GDS with
+``klayout -b -r scripts/layout_picture.py -rd gds=GDS -rd out=PNG``.
 
 ``rar_part-signoff-1`` ran on the ECO database before its decap fix; the
 figures of ``rar_part-eco-1`` are sign-off's timing and layout checks on the

@@ -14,8 +14,11 @@ placed four times under the top, `rar_top`.
 
 The design is **not signed off**. The last `make signoff` (run
 `release-2`, from commit `e5d6df9`) gave `SIGNOFF OPEN` for `rar_part`:
-every check passed or failed only on an item of `signoff/pending`. The top's
-results in the table are from run `release-1` until `release-2` reaches it.
+every check passed or failed only on an item of `signoff/pending`. In that
+run the top's ECO stage failed to legalize its new cells, so no repaired top
+was judged (`runs/release-2.rst`); the top's results in the table are from
+the base top of run `release-1`, and run `release-3` repeats the top with a
+corrected ECO stage.
 The table gives each target of the specification against the latest
 measurement, with the run record under `runs/` and the commit of its
 sources. Figures marked as estimates rest on placement parasitics.
@@ -46,7 +49,10 @@ sources. Figures marked as estimates rest on placement parasitics.
 Decap share, spare cells and their reach, channel widths, flat timing
 across the hierarchy, clock-path slew and IR at 1.25 times the workload's
 power are measured by the project's own checks at the end of
-`make signoff`; their verdicts are in `runs/release-2.rst`.
+`make signoff`. In `release-2` the partition's parts passed (decap 59.4% of
+free sites, spares 2.07% of cell area with no cell over 150 um from a
+cluster, 5 scan chains shift); the top's parts failed for want of the
+repaired top (`runs/release-2.rst`).
 
 ## RTL freeze
 
