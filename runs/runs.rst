@@ -31,6 +31,7 @@ abstract are marked (est).
    release-1 rar_top    sign-off        -0.147     -0.85      met       0        not run   5.0547 die   e546241
    release-2 rar_part   sign-off        -0.50      -0.50      +0.042    0        TM2.c     1.0709 die   e5d6df9
    release-2 rar_top    ECO failed      \-         \-         \-        0        not run   5.0547 die   e5d6df9
+   release-3 rar_top    sign-off        -0.76      -4.46      met       0        see record 5.0547 die  3af3f0f
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

@@ -8,6 +8,8 @@ agree are reported as up to two targets per pixel. It is built in IHP SG13G2
 at 137 MHz as one partition, `rar_part` (four 256x64 SRAMs), hardened once and
 placed four times under the top, `rar_top`.
 
+![rar_top with its four partitions](runs/rar_top.png)
+
 ![rar_part routed](runs/rar_part.png)
 
 ## Targets and measured results
@@ -15,10 +17,11 @@ placed four times under the top, `rar_top`.
 The design is **not signed off**. The last `make signoff` (run
 `release-2`, from commit `e5d6df9`) gave `SIGNOFF OPEN` for `rar_part`:
 every check passed or failed only on an item of `signoff/pending`. In that
-run the top's ECO stage failed to legalize its new cells, so no repaired top
-was judged (`runs/release-2.rst`); the top's results in the table are from
-the base top of run `release-1`, and run `release-3` repeats the top with a
-corrected ECO stage.
+run the top's ECO stage failed to legalize its new cells (`runs/release-2.rst`).
+Run `release-3` ran the corrected ECO on the routed top by hand and gave
+`SIGNOFF FAIL rar_top` (`runs/release-3.rst`). The ECO made setup worse
+(-0.76 ns against -0.147 ns on the base top) and left three antenna nets,
+and IR stays at 1.29% against 1.0%.
 The table gives each target of the specification against the latest
 measurement, with the run record under `runs/` and the commit of its
 sources. Figures marked as estimates rest on placement parasitics.
@@ -36,10 +39,11 @@ sources. Figures marked as estimates rest on placement parasitics.
 | Setup, partition, slow | at least 0 | -0.50 ns, 1 endpoint (MBIST address counter) | release-2 | `e5d6df9` |
 | Hold, partition, fast | at least 0 | +0.042 ns | release-2 | `e5d6df9` |
 | Clock-pin slew, partition, typical | at most 150 ps | 40.0 ps | release-2 | `e5d6df9` |
-| Setup, top, slow | at least 0 | -0.147 ns, 12 endpoints (base top, before its ECO) | release-1 | `e546241` |
+| Setup, top, slow | at least 0 | -0.147 ns, 12 endpoints on the base top; -0.76 ns, 13 endpoints after its ECO | release-1, release-3 | `e546241`, `3af3f0f` |
+| Antenna, top | none | pass on the base top; 3 nets after its ECO | release-1, release-3 | `e546241`, `3af3f0f` |
 | Static IR, partition | 0.6% | 0.157% at 71.75 mW | release-2 | `e5d6df9` |
-| Static IR, top | 1.0% | 1.29% (VSS), 1.27% (VDD): missed | release-1 | `e546241` |
-| Antenna, router violations | none | 0 and 0 (both levels) | release-1, release-2 | `e546241` |
+| Static IR, top | 1.0% | 1.29% (VSS), 1.28% (VDD): missed | release-3 | `3af3f0f` |
+| Antenna, router violations, partition | none | 0 and 0 | release-2 | `e5d6df9` |
 | DRC | no error | partition: TopMetal2 density (TM2.c) only, which the partition cannot meet with its supply on TopMetal1 | release-2 | `e5d6df9` |
 | LVS | no error | partition passes; top open while the partition's DRC is open | release-2, release-1 | `e5d6df9` |
 | Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-1, release-2 | `e546241` |
