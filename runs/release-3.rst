@@ -55,3 +55,12 @@ ECO's new buffers. The pending list was brought to these figures after the
 run, which therefore gave ``SIGNOFF FAIL`` against the list as it stood.
 The DRC result is in ``build/signoff/rar_top`` only if that group ended
 before the stop.
+
+The DRC group ended before the stop and failed in 10 of its 13 items, under
+the pending row for the top's DRC. The failures are fill rules. Examples are
+M1Fil.a2 and M2Fil.a2 (fill wider than 5.0 um, 386 and 463 markers near the
+north edge) and M2Fil.c (fill within 0.42 um of Metal2, 257 markers). These
+come from the top-level fill of ``density_fill.py``, which has not yet
+passed a full DRC at the top. The final verdict was::
+
+   SIGNOFF FAIL rar_top (not signed off): 23 passed; failed: antenna; open: ir, drc, lvs, slack, electrical, levels

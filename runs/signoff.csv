@@ -22,4 +22,16 @@ rar_top,bench_echo_from_ns,4987
 rar_top,bench_echo_rate_58_milli,1602
 rar_top,bench_echo_rate_milli,1753
 rar_top,bench_echo_to_ns,141391
+rar_top,cell_area_um2,365658
+rar_top,core_area_um2,4.86428e+06
+rar_top,die_area_um2,5.05477e+06
+rar_top,excepted_endpoints,1156
+rar_top,exceptions,11
+rar_top,hold_slack_ns,0.078634
+rar_top,max_delays_ns,7.299
+rar_top,period_ns,7.299
+rar_top,power_mw,322.028
+rar_top,setup_slack_ns,-0.760004
 rar_top,synth_cells,17944
+rar_top,timed_endpoints,18586
+rar_top,wire_length_um,1.61503e+06
