@@ -414,10 +414,28 @@ The grid of each level is listed below.
 
 The partitions cover 95% of the top's width, so their TopMetal1 straps are
 also the top's vertical mesh. They are sized from the top's share of the
-drop, not from the partition's own, at no less than 8% of the width for each
-rail (6.1 um of each rail at a pair pitch of 75.6 um). The top lays its own
-TopMetal1 exactly on them, so the mesh in the analysis is the metal on the
-die.
+drop, not from the partition's own. Each rail takes 12 um at a pair pitch of
+75.6 um (16% of the width), and the top's TopMetal2 straps are 16 um at a
+pair pitch of 60 um. The top lays its own TopMetal1 exactly on the partition
+straps, so the mesh in the analysis is the metal on the die.
+
+At the workload's power with the taps as the only sources, nearly all of the
+top's drop lies between the taps and the spine, in the vertical TopMetal1
+over the partitions and in the TopMetal2 next to each tap. The grid of 6.1 um
+and 10 um straps dropped 1.29%. The table below gives the same routed top
+with its grid rebuilt (run ``top-ir-grid-1``).
+
+.. table:: Top drop by strap width
+
+   ====================== ===================== ============ ============
+   TopMetal1 (partition)  TopMetal2 (top)       VDD          VSS
+   ====================== ===================== ============ ============
+   6.1 um                 10 um                 1.28%        1.29%
+   6.1 um                 20 um                 1.06%        1.06%
+   9 um                   20 um                 0.60%        0.77%
+   12 um                  16 um                 0.54%        0.74%
+   12 um                  20 um                 0.49%        0.70%
+   ====================== ===================== ============ ============
 
 12.2 IR budget
 ~~~~~~~~~~~~~~

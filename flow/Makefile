@@ -82,11 +82,12 @@ part-final: views $(PART_FILL)
 # Timing repair on the routed partition
 # A round repairs the routed database of the variant before it with that
 # database's own extraction, and writes the 5_route stage of its own
-# variant. The partition takes one round (eco from the base flow): a second
-# one (eco2 from eco) read its new buffers' nets without parasitics and
-# left sign-off's setup at -1.371 ns, against -0.50 ns after one round. A
-# change of the repair reruns only these stages and the fill, report and
-# GDS after them.
+# variant. The first round (eco1 from the base flow) adds buffers for slew,
+# capacitance, fanout and long nets. The second (eco from eco1) reads a new
+# extraction that includes them, and only sizes cells and adds hold buffers:
+# nets that a round cuts have no parasitics in its own timing, and a
+# fan-out buffer that the first round had sized on such a net alone
+# (sg13g2_buf_1 into 315 fF) left sign-off's setup at -0.50 ns.
 ECO_HOLD_MARGIN   ?= 0.05
 ECO_SETUP_MARGIN  ?= 0.05
 ECO_LONG_NET      ?= 80
@@ -95,11 +96,11 @@ ECO_DESIGN_MARGIN ?= 35
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) \
                ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
 
-# eco_round LEVEL FROM TO: metal fill of the round before, extraction, repair
+# eco_round LEVEL FROM TO STEP: metal fill of the round before, extraction, repair
 define eco_round
 $(1) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
-$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) ECO_STEP=$(4) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 endef
 
 ECO_SCRIPTS = $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_spef.tcl $(ROOT)/flow/scripts/clock_leaves.tcl
@@ -108,7 +109,8 @@ ECO_SCRIPTS = $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_spef.tcl $(R
 part-eco: $(PART_ECO_DB)
 
 $(PART_ECO_DB): $(PART_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(PART_FILL)
-	$(call eco_round,$(PART),base,eco)
+	$(call eco_round,$(PART),base,eco1,design)
+	$(call eco_round,$(PART),eco1,eco,timing)
 	$(PART) FLOW_VARIANT=eco do-finish do-gds
 
 # Views of the routed partition
@@ -222,14 +224,15 @@ TOP_PART_GDS = $(TOP_BLOCK)/6_final.gds
 top-final: views $(PART_STUB)
 	$(TOP) finish $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
-# Timing repair on the routed top, one round from the base flow, on the
+# Timing repair on the routed top, in the same two rounds, on the
 # partition's final views
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_DB)
 
 $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)/*.lib $(TOP_BLOCK)/6_final.gds) | views $(PART_STUB)
-	$(call eco_round,$(TOP),base,eco)
+	$(call eco_round,$(TOP),base,eco1,design)
+	$(call eco_round,$(TOP),eco1,eco,timing)
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Early drop estimate

@@ -152,5 +152,5 @@ reason = "one-hot tracker state, each bit synchronized alone for ring readback o
 # (2_taps.rpt of the top's floorplan): three on the north edge at 25, 50 and
 # 75% of the width, two on the south edge at 33 and 67%.
 [power]
-sources.VDD = [["TopMetal2", 522.360, 2348.800], ["TopMetal2", 1044.720, 2348.800], ["TopMetal2", 1567.080, 2348.800], ["TopMetal2", 696.480, 68.800], ["TopMetal2", 1392.960, 68.800]]
-sources.VSS = [["TopMetal2", 522.360, 2318.800], ["TopMetal2", 1044.720, 2318.800], ["TopMetal2", 1567.080, 2318.800], ["TopMetal2", 696.480, 38.800], ["TopMetal2", 1392.960, 38.800]]
+sources.VDD = [["TopMetal2", 522.360, 2351.800], ["TopMetal2", 1044.720, 2351.800], ["TopMetal2", 1567.080, 2351.800], ["TopMetal2", 696.480, 71.800], ["TopMetal2", 1392.960, 71.800]]
+sources.VSS = [["TopMetal2", 522.360, 2321.800], ["TopMetal2", 1044.720, 2321.800], ["TopMetal2", 1567.080, 2321.800], ["TopMetal2", 696.480, 41.800], ["TopMetal2", 1392.960, 41.800]]

@@ -41,7 +41,7 @@ export PART_CHANNEL_FILL   = 56
 export MACRO_KEEPOUT       = 10
 export MACRO_PIN_KEEPOUT   = 40
 export PART_MARGIN         = 10
-export PART_STRAP_WIDTH    = 6.10
+export PART_STRAP_WIDTH    = 12.00
 export PART_STRAP_PITCH    = 75.60
 
 # SRAM input hold cells, two on each driven net

@@ -57,9 +57,9 @@ export MACRO_KEEPOUT       = 20
 export MACRO_PIN_KEEPOUT   = 20
 
 # Power grid
-export PART_STRAP_WIDTH    = 6.10
+export PART_STRAP_WIDTH    = 12.00
 export PART_STRAP_PITCH    = 75.60
-export TOP_STRAP_WIDTH     = 10.00
+export TOP_STRAP_WIDTH     = 16.00
 export TOP_STRAP_PITCH     = 60.00
 export TOP_TAP_LENGTH      = 20.00
 

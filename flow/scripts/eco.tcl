@@ -2,9 +2,12 @@
 # eco.tcl : timing repair on a routed level
 # ============================================================================
 
-# The routed database of the variant ECO_FROM (the base flow, or an earlier
-# round) is repaired and written as the 5_route stage of this variant, whose
-# fill, report and GDS stages the flow then runs as usual.
+# The routed database of the variant ECO_FROM is repaired and written as the
+# 5_route stage of this variant, whose fill, report and GDS stages the flow
+# then runs as usual. A round of ECO_STEP design adds buffers (slew,
+# capacitance, fanout, long nets, scan inputs). A round of ECO_STEP timing
+# follows it on a new extraction and only sizes cells and adds hold buffers,
+# because nets that a round cuts have no parasitics in its own timing.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set base [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
@@ -41,100 +44,109 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-# The ECO session reads no metal fill, which sign-off extracts, so slew and
+# Nets that a round cuts have no parasitics in its own timing, so slew and
 # capacitance are repaired with a margin.
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+if {$::env(ECO_STEP) eq "design"} {
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 
-source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+  source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 
-# Fanout
-# The resizer leaves nets into SRAM pins at nine loads, so the loads past
-# the seventh move behind a buffer of their own, placed at the centre of
-# their pins. A macro's outline would put it at the middle of the SRAM.
-set index 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-      lappend loads $iterm
+  # Fanout
+  # The resizer leaves nets into SRAM pins at nine loads, so the loads past
+  # the seventh move behind a buffer of their own, placed at the centre of
+  # their pins. A macro's outline would put it at the middle of the SRAM.
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set moved [lrange $loads 7 end]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $moved]}]] [ord::dbu_to_microns [expr {$y / [llength $moved]}]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $moved {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -location $location -buffer_name eco_fanout_$index -net_name eco_fanout_$index
+    incr index
+  }
+  utl::info FLW 998 "$index nets over eight loads split"
+
+  # Long nets on failing paths
+  # Where a weak cell on a failing path drives a net that spans more than
+  # ECO_LONG_NET um, a buffer next to the driver takes the wire, because the
+  # resizer cannot rebuffer a net that has only extracted parasitics.
+  set long_nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $long_nets [$net getName]]} continue
+      set box [[$iterm getInst] getBBox]
+      set span 0.0
+      foreach load [$net getITerms] {
+        set far [[$load getInst] getBBox]
+        set span [expr {max($span, abs([$far xMin] + [$far xMax] - [$box xMin] - [$box xMax]) / 2 + abs([$far yMin] + [$far yMax] - [$box yMin] - [$box yMax]) / 2)}]
+      }
+      if {[ord::dbu_to_microns $span] > $::env(ECO_LONG_NET)} {
+        dict set long_nets [$net getName] [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
     }
   }
-  if {$driver eq "" || [llength $loads] <= 8} continue
-  if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-  set moved [lrange $loads 7 end]
-  set x 0
-  set y 0
-  foreach iterm $moved {
-    set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index 0
+  dict for {name entry} $long_nets {
+    lassign $entry pin x y
+    insert_buffer -buffer_cell $::env(ECO_LONG_NET_CELL) -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name eco_long_$index -net_name eco_long_$index
+    incr index
   }
-  set location [list [ord::dbu_to_microns [expr {$x / [llength $moved]}]] [ord::dbu_to_microns [expr {$y / [llength $moved]}]]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $moved {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-    -location $location -buffer_name eco_fanout_$index -net_name eco_fanout_$index
-  incr index
-}
-utl::info FLW 998 "$index nets over eight loads split"
+  utl::info FLW 997 "[dict size $long_nets] long nets on failing paths buffered at their drivers"
 
-# Long nets on failing paths
-# Where a weak cell on a failing path drives a net that spans more than
-# ECO_LONG_NET um, a buffer next to the driver takes the wire, because the
-# resizer cannot rebuffer a net that has only extracted parasitics.
-set long_nets {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0 -sort_by_slack] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $long_nets [$net getName]]} continue
-    set box [[$iterm getInst] getBBox]
-    set span 0.0
-    foreach load [$net getITerms] {
-      set far [[$load getInst] getBBox]
-      set span [expr {max($span, abs([$far xMin] + [$far xMax] - [$box xMin] - [$box xMax]) / 2 + abs([$far yMin] + [$far yMax] - [$box yMin] - [$box yMax]) / 2)}]
+  # Scan inputs
+  # The chains are stitched after the ports were buffered, so a scan input
+  # that reaches its first flop without hold repair in between gets a buffer.
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
     }
-    if {[ord::dbu_to_microns $span] > $::env(ECO_LONG_NET)} {
-      dict set long_nets [$net getName] [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {!$buffered} {
+      set box [$bterm getBBox]
+      set name eco_[regsub -all {\W} [$bterm getName] _]
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net [$net getName]] -buffer_name $name -net_name $name \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[ord::dbu_to_microns [$box yMax]] + 10.0}]]
     }
   }
+} else {
+  # Sizing comes first, while every net still has its extracted parasitics.
+  # Where repair_design ran first, it buffered a setup path's fan-out net and
+  # then read the cut nets as met.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-set index 0
-dict for {name entry} $long_nets {
-  lassign $entry pin x y
-  insert_buffer -buffer_cell $::env(ECO_LONG_NET_CELL) -net [get_nets -of_objects $pin] -location [list $x $y] \
-    -buffer_name eco_long_$index -net_name eco_long_$index
-  incr index
-}
-utl::info FLW 997 "[dict size $long_nets] long nets on failing paths buffered at their drivers"
-
-# Scan inputs
-# The chains are stitched after the ports were buffered, so a scan input
-# that reaches its first flop without hold repair in between gets a buffer.
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
-    set box [$bterm getBBox]
-    set name eco_[regsub -all {\W} [$bterm getName] _]
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::find_net [$net getName]] -buffer_name $name -net_name $name \
-      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [expr {[ord::dbu_to_microns [$box yMax]] + 10.0}]]
-  }
-}
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Room for new cells
 # In full rows the legalizer could not move decap far enough for the new
@@ -169,38 +181,55 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked $name
   }
 }
 # Where logic alone fills the rows, the new cells find no room with their
-# neighbours locked, so the legalizer then runs again with every cell free
-# and the decap within 20 um of each new or resized cell removed. With only
-# the first, two registers beside the top's echo inputs still found no room.
-if {[catch {detailed_placement}]} {
-  set count [llength $locked]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# neighbours locked. The cells and decap within 20 um of each new or resized
+# cell are then freed and cleared, and within 60 um after that. Freeing every
+# cell at the top moved the echo path's registers and cost 0.6 ns of setup.
+foreach reach_um {20.0 60.0} {
+  if {![catch {detailed_placement}]} {
+    set placed 1
+    break
   }
-  set locked {}
-  set reach [ord::microns_to_dbu 20.0]
+  set placed 0
+  set reach [ord::microns_to_dbu $reach_um]
+  set near {}
+  foreach area $changed {
+    lassign $area x0 y0 x1 y1
+    lappend near [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
   set cleared 0
+  set freed 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::env(DECAP_CELLS)} continue
     set box [$inst getBBox]
-    foreach area $changed {
+    set decap [expr {[[$inst getMaster] getName] in $::env(DECAP_CELLS)}]
+    if {!$decap && [$inst getPlacementStatus] ne "LOCKED"} continue
+    foreach area $near {
       lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
-        odb::dbInst_destroy $inst
-        incr cleared
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {$decap} {
+          odb::dbInst_destroy $inst
+          incr cleared
+        } else {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
         break
       }
     }
   }
-  utl::warn FLW 991 "legalization failed with $count cells locked, repeated with every cell free and $cleared more decap cells cleared"
+  utl::warn FLW 991 "legalization failed, repeated with $freed cells freed and $cleared decap cells cleared within $reach_um um"
+}
+if {!$placed} {
   detailed_placement
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Nets of new, resized or moved cells lose their wires

@@ -101,7 +101,7 @@ foreach {net x} [list VDD [expr {$west_ground + 0.25 * $strap_pitch}] \
                       VSS [expr {$channel_west + 3.0}] \
                       VDD [expr {$channel_east - 3.0 - $strap_width}] \
                       VDD [expr {$east_ground + 0.75 * $strap_pitch}] \
-                      VSS [expr {$core_east - 4.0 - $strap_width}]] {
+                      VSS [expr {$core_east - 4.0 - 1.5 * $strap_width}]] {
   add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$x - $core_x + 0.5 * $strap_width}] -nets $net -number_of_straps 1
 }
