@@ -137,12 +137,46 @@ if {$::env(ECO_STEP) eq "design"} {
     }
   }
 } else {
-  # Sizing comes first, while every net still has its extracted parasitics.
-  # Where repair_design ran first, it buffered a setup path's fan-out net and
-  # then read the cut nets as met.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
-  repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+
+  # Slew and capacitance by sizing
+  # The driver of a net over its slew or capacitance limit takes the next
+  # drive strength of its cell. repair_design would add buffers, whose nets
+  # this round's timing reads without parasitics, and after any resize it
+  # stops on nets whose global routes no longer reach their pins (RSZ-0074).
+  for {set pass 0} {$pass < 4} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+      set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [[$other getInst] getName] [$other getInst]
+        }
+      }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_(\d+)$} $master -> family drive]} continue
+      foreach stronger {2 4 8 16} {
+        set candidate ${family}_$stronger
+        if {$stronger > $drive && [[ord::get_db] findMaster $candidate] ne "NULL" && $candidate ni $::env(DONT_USE_CELLS)} {
+          replace_cell $name $candidate
+          incr resized
+          break
+        }
+      }
+    }
+    utl::info FLW 990 "pass $pass: [dict size $drivers] drivers over a slew or capacitance limit, $resized resized"
+    if {$resized == 0} break
+  }
+
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
