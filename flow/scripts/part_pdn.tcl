@@ -35,7 +35,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset [expr {0.5 + 0.5 * $strap_width}] -spacing [expr {0.5 * $strap_pitch - $strap_width}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 7
 
 # SRAM grid
 # Metal5 straps cross every SRAM's Metal4 supply pins, and each set of four

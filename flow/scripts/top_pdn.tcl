@@ -113,7 +113,7 @@ set top_pairs [expr {int(floor(($pins_high - $top_first - 0.5 * $top_pitch - $to
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -pitch $top_pitch \
   -offset [expr {$top_first - $core_y + 0.5 * $top_width}] \
   -spacing [expr {0.5 * $top_pitch - $top_width}] -number_of_straps $top_pairs
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 7
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partitions
