@@ -164,12 +164,32 @@ if {$::env(ECO_STEP) eq "design"} {
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_(\d+)$} $master -> family drive]} continue
+      set done 0
       foreach stronger {2 4 8 16} {
         set candidate ${family}_$stronger
         if {$stronger > $drive && [[ord::get_db] findMaster $candidate] ne "NULL" && $candidate ni $::env(DONT_USE_CELLS)} {
           replace_cell $name $candidate
           incr resized
+          set done 1
           break
+        }
+      }
+
+      # A cell without a stronger twin gets a buffer beside it, which
+      # leaves the wire and its parasitics with the buffer.
+      if {!$done && [string match sg13g2_* $master] && ![[$inst getMaster] isSequential]} {
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output $iterm
+          }
+        }
+        if {$output ne ""} {
+          set box [$inst getBBox]
+          insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [[$output getNet] getName]] \
+            -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name eco_slew_${pass}_$resized -net_name eco_slew_${pass}_$resized
+          incr resized
         }
       }
     }
