@@ -29,9 +29,9 @@ FRONT_END = (ACTIV, GATPOLY, CONT, NWELL)
 # ----------------------------------------------------------------------------
 
 # Sizes in um. A fill box is smallest to largest wide on both sides and
-# keeps space to other fill, edge to the top cell's outline and outline to
-# every placed cell that holds the layer. The free space is cut into boxes
-# across the routing direction.
+# keeps space to other fill, edge to its bounds and outline to every placed
+# cell that holds the layer. The free space is cut into boxes across the
+# routing direction.
 
 
 def metal(name, number, direction, smallest, largest, space, to_metal):
@@ -43,6 +43,7 @@ def metal(name, number, direction, smallest, largest, space, to_metal):
         "smallest":  smallest,
         "largest":   largest,
         "space":     space,
+        "bounds":    "metal",
         "edge":      to_metal,
         "outline":   to_metal,
         "keep":      [((number, 0),   to_metal),
@@ -64,6 +65,7 @@ RULES = {
         "smallest":  1.0,
         "largest":   4.8,
         "space":     1.0,
+        "bounds":    "die",
         "edge":      1.5,
         "outline":   1.5,
         "keep":      [(ACTIV,          0.42),
@@ -133,6 +135,25 @@ def layer_index(number):
 
 def units(micron):
     return int(round(micron / dbu))
+
+
+# ----------------------------------------------------------------------------
+# Bounds
+# ----------------------------------------------------------------------------
+
+# Metal fill stays inside the bounding box of the cell's own metal. The
+# cell's abstract obstructs only that box, so the level above routes and
+# fills in the rest of the outline without seeing this fill.
+metal_extent = pya.Box()
+for rule in RULES.values():
+    if rule["bounds"] == "metal":
+        for purpose in (0, 2):
+            metal_extent += top.bbox(layer_index((rule["drawing"][0], purpose)))
+
+bounds = {
+    "die":   die,
+    "metal": metal_extent if not metal_extent.empty() else die,
+}
 
 
 # ----------------------------------------------------------------------------
@@ -236,7 +257,7 @@ def fill_layer(rule):
     # The tiling processor reads its regions and shape iterators in place, so
     # they are held here until it is done. The layout is sorted before the
     # threads start, or each of them would sort its shapes at once.
-    inner = pya.Region(die).sized(-units(rule["edge"] - half))
+    inner = pya.Region(bounds[rule["bounds"]]).sized(-units(rule["edge"] - half))
     layout.update()
     tiles.input("inner", inner)
     tiles.input("outlines", outlines[rule["name"]])
@@ -268,7 +289,7 @@ def fill_layer(rule):
 
 
 print(f"density_fill: {arguments['topcell']}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um, "
-      f"{threads} threads")
+      f"metal within {bounds['metal'].to_dtype(dbu)}, {threads} threads")
 print(f"{'layer':<10} {'boxes':>8} {'fill um2':>10} {'fill %':>7}")
 
 for name in layer_names:

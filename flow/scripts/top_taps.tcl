@@ -98,3 +98,25 @@ set report [open $::env(REPORTS_DIR)/2_taps.rpt w]
 puts $report [join $record "\n"]
 close $report
 utl::info FLW 975 "10 supply taps on TopMetal2, see $::env(REPORTS_DIR)/2_taps.rpt"
+
+# Keep-out beside the TopMetal2 straps
+# The deck's recommended TM2.bR keeps TopMetal2 lines 5 um from a line over
+# 5 um wide along a run of more than 50 um, and the technology LEF gives the
+# router only 2 um. An obstruction of 3 um along each long edge of a strap
+# holds signal wires 5 um away.
+set keepout [ord::microns_to_dbu 3.0]
+set obstructions 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+      if {[$wire getDY] <= [ord::microns_to_dbu 5.0] || [$wire getDX] <= [ord::microns_to_dbu 50.0]} continue
+      set south [expr {max([$die yMin], [$wire yMin] - $keepout)}]
+      set north [expr {min([$die yMax], [$wire yMax] + $keepout)}]
+      odb::dbObstruction_create $block $layer [$wire xMin] $south [$wire xMax] [$wire yMin]
+      odb::dbObstruction_create $block $layer [$wire xMin] [$wire yMax] [$wire xMax] $north
+      incr obstructions 2
+    }
+  }
+}
+utl::info FLW 974 "$obstructions TopMetal2 keep-outs beside the supply straps"

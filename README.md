@@ -108,8 +108,10 @@ make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ```
 
 `make signoff` builds both levels from the RTL to their filled GDS (the
-partition's route, one ECO round, density fill and views written one corner
-per session; the top on those views, its ECO round and fill), runs
+partition's route, two ECO rounds, density fill and views written one corner
+per session; the top on those views, its two ECO rounds and fill). The first
+ECO round adds buffers for slew, capacitance, fanout and long nets, and the
+second sizes cells and adds hold buffers on a new extraction. It then runs
 `signoff` on `signoff/rar_part.toml` while the top is built and then on
 `signoff/rar_top.toml`, and runs the project's own checks: four-state
 simulation, scan shift simulation of every chain in the final netlists,
