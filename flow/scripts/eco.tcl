@@ -240,41 +240,40 @@ foreach inst [$block getInsts] {
 }
 # Where logic alone fills the rows, the new cells find no room with their
 # neighbours locked. The cells and decap within 20 um of each new or resized
-# cell are then freed and cleared, and within 60 um after that. Freeing every
-# cell at the top moved the echo path's registers and cost 0.6 ns of setup.
-foreach reach_um {20.0 60.0} {
+# cell are then freed, and after that the cells within 60 um, with the decap
+# within 20 um cleared. Clearing at once cost the partition 1,400 decap
+# cells, and freeing every cell at the top moved the echo path's registers
+# and cost 0.6 ns of setup.
+foreach {reach_um clear_um} {20.0 0.0 60.0 20.0} {
   if {![catch {detailed_placement}]} {
     set placed 1
     break
   }
   set placed 0
   set reach [ord::microns_to_dbu $reach_um]
-  set near {}
-  foreach area $changed {
-    lassign $area x0 y0 x1 y1
-    lappend near [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-  }
+  set clear [ord::microns_to_dbu $clear_um]
   set cleared 0
   set freed 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set decap [expr {[[$inst getMaster] getName] in $::env(DECAP_CELLS)}]
-    if {!$decap && [$inst getPlacementStatus] ne "LOCKED"} continue
-    foreach area $near {
+    foreach area $changed {
       lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        if {$decap} {
-          odb::dbInst_destroy $inst
-          incr cleared
-        } else {
-          $inst setPlacementStatus PLACED
-          incr freed
-        }
+      if {$decap && $clear > 0 && [$box xMax] > $x0 - $clear && [$box xMin] < $x1 + $clear \
+            && [$box yMax] > $y0 - $clear && [$box yMin] < $y1 + $clear} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+      if {[$inst getPlacementStatus] eq "LOCKED" && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
+            && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
+        $inst setPlacementStatus PLACED
+        incr freed
         break
       }
     }
   }
-  utl::warn FLW 991 "legalization failed, repeated with $freed cells freed and $cleared decap cells cleared within $reach_um um"
+  utl::warn FLW 991 "legalization failed, repeated with $freed cells freed within $reach_um um and $cleared decap cells cleared within $clear_um um"
 }
 if {!$placed} {
   detailed_placement
