@@ -32,6 +32,9 @@ abstract are marked (est).
    release-2 rar_part   sign-off        -0.50      -0.50      +0.042    0        TM2.c     1.0709 die   e5d6df9
    release-2 rar_top    ECO failed      \-         \-         \-        0        not run   5.0547 die   e5d6df9
    release-3 rar_top    sign-off        -0.76      -4.46      met       0        see record 5.0547 die  3af3f0f
+   top-ir-grid-1        grid study      \-         \-         \-        \-       \-        5.0547 die   a586d30
+   release-4 rar_part   sign-off        +0.090     0          +0.041    0        TM2.c     1.0709 die   3942001
+   release-4 rar_top    sign-off        -0.129     -0.42      +0.083    0        SRAM pins 5.0547 die   9f17d5a
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with
