@@ -68,11 +68,10 @@ stand in `signoff/pending` (`runs/release-4.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `fe56dc4`. The layouts of run `release-2` were
-synthesized from `e546241`, whose RTL differs only in how `rar_coinc` maps
-its slices to units (a generate loop in place of a loop in `always_comb`,
-which Icarus could not elaborate); sign-off's equivalence check passes
-between the frozen RTL and that netlist.
+The RTL is frozen at commit `fe56dc4`. Run `release-4` built both levels
+from it, and sign-off's equivalence and RTL checks pass on both final
+netlists. The outlines that the 56% starting utilization gives are in the
+table above.
 
 ## Layout of the repository
 
