@@ -13,8 +13,9 @@ ir_drop_pct = 0.6
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+# The kit's density rules are chip rules. TopMetal2 over the partition
+# belongs to the top's grid and fill, so they are judged on the top's
+# filled GDS, with every partition placed, and not on the partition alone.
 
 # Core clock: 137 MHz in func and bist, 25 MHz scan shift
 [[timing.clock]]
@@ -34,3 +35,8 @@ uncertainty_ns = [0.05, 1.2]
 name           = "ring_clk"
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1004.64 x 1065.96 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1071000

@@ -63,3 +63,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_echo_rate_milli"
 min    = 1600
+
+# Outline at RTL freeze: 2089.44 x 2419.20 um, four partitions in two rows
+# around the spine, channels of at most 40 um
+[[goal]]
+figure = "die_area_um2"
+max    = 5055000
