@@ -68,6 +68,15 @@ early: place-ci top-synth
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
+# Stage reuse
+# Tracked files take back the dates of their last recorded content, so that
+# a fresh checkout on a recovered build/ redoes only the stages whose inputs
+# changed in content.
+.PHONY: stage-dates
+stage-dates:
+	mkdir -p build
+	$(PYTHON) scripts/stage_inputs.py build/input_dates.json
+
 # Both levels are built to their filled GDS, then judged by signoff and by
 # the project's own checks. The partition is judged while the top is built
 # on its views. Every step runs even after an earlier one failed, so that
@@ -84,7 +93,7 @@ $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1
 echo "$(1): $$(tail -1 build/signoff/$(1).log)" > build/signoff/$(1).verdict
 endef
 
-signoff:
+signoff: stage-dates
 	mkdir -p build/signoff
 	echo "make signoff from $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M') UTC" > $(SIGNOFF_SUMMARY)
 	git status --short --untracked-files=no >> $(SIGNOFF_SUMMARY)
