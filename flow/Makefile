@@ -103,7 +103,7 @@ $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spe
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) ECO_STEP=$(4) $(ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 endef
 
-ECO_SCRIPTS = $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_spef.tcl $(ROOT)/flow/scripts/clock_leaves.tcl
+ECO_SCRIPTS = $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/decap.tcl $(ROOT)/flow/scripts/eco_spef.tcl $(ROOT)/flow/scripts/clock_leaves.tcl
 
 .PHONY: part-eco
 part-eco: $(PART_ECO_DB)

@@ -99,7 +99,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_antennas.tcl
 # Decap before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4
-export DECAP_SHARE          = 50
+export DECAP_SHARE          = 55
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -6,12 +6,17 @@
 # finished wires break the kit's Metal1 spacing. Every gap in the rows is
 # filled from its west end to the same fraction, so that each gap keeps some
 # free sites for later repair cells, and the fraction is raised until the
-# decap covers DECAP_SHARE percent of the free site area.
+# decap covers DECAP_SHARE percent of the free site area. Decap already in
+# place counts towards the share, so the ECO rounds source this file again
+# after their last legalization, ahead of their detailed routing, to restore
+# the decap that they cleared beside new cells.
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set site    [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [$site getWidth]
 set target  [expr {$::env(DECAP_SHARE) / 100.0}]
+set prefix  [expr {[info exists ::env(DECAP_PREFIX)] ? $::env(DECAP_PREFIX) : "decap_"}]
+set report_name [expr {[info exists ::env(DECAP_REPORT)] ? $::env(DECAP_REPORT) : "5_decap.rpt"}]
 
 set decaps {}
 foreach name $::env(DECAP_CELLS) {
@@ -24,9 +29,13 @@ set decaps [lsort -integer -decreasing -index 1 $decaps]
 # A gap is a run of free sites between placed cells, counted in sites from
 # the first whole site.
 set occupied {}
+set placed_sites 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  if {[[$inst getMaster] getName] in $::env(DECAP_CELLS)} {
+    incr placed_sites [expr {[$box getDX] / $site_width}]
+  }
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 # Keep-out blockages
@@ -86,14 +95,20 @@ proc decap_sites {gaps fraction decaps} {
 }
 
 # Fraction by bisection
+# Sites of decap in place are free sites that already hold decap.
+set free_sites [expr {$free_sites + $placed_sites}]
+set needed [expr {$target * $free_sites - $placed_sites}]
 set low  0.0
 set high 1.0
-if {[decap_sites $gaps $high $decaps] < $target * $free_sites} {
+if {[decap_sites $gaps $high $decaps] < $needed} {
   utl::error FLW 993 "the free sites cannot hold $::env(DECAP_SHARE)% of decap"
 }
-for {set step 0} {$step < 16} {incr step} {
+if {$needed <= 0} {
+  set high 0.0
+}
+for {set step 0} {$step < 16 && $needed > 0} {incr step} {
   set middle [expr {0.5 * ($low + $high)}]
-  if {[decap_sites $gaps $middle $decaps] >= $target * $free_sites} {
+  if {[decap_sites $gaps $middle $decaps] >= $needed} {
     set high $middle
   } else {
     set low $middle
@@ -107,7 +122,7 @@ foreach gap $gaps {
   lassign $gap x y sites orient
   foreach cell [gap_cells $sites $high $decaps] {
     lassign $cell master width
-    set inst [odb::dbInst_create $block $master "decap_$index"]
+    set inst [odb::dbInst_create $block $master "$prefix$index"]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -118,13 +133,14 @@ foreach gap $gaps {
 }
 global_connect
 
-set share [expr {100.0 * $filled / $free_sites}]
+set share [expr {100.0 * ($filled + $placed_sites) / $free_sites}]
 set site_area [expr {[ord::dbu_to_microns $site_width] * [ord::dbu_to_microns [$site getHeight]]}]
-set report [open $::env(REPORTS_DIR)/5_decap.rpt w]
+set report [open $::env(REPORTS_DIR)/$report_name w]
 puts $report [format "free_site_area_um2  %.1f" [expr {$free_sites * $site_area}]]
-puts $report [format "decap_area_um2      %.1f" [expr {$filled * $site_area}]]
+puts $report [format "decap_area_um2      %.1f" [expr {($filled + $placed_sites) * $site_area}]]
+puts $report [format "decap_added_um2     %.1f" [expr {$filled * $site_area}]]
 puts $report [format "decap_cells         %d" $index]
 puts $report [format "gap_fraction        %.4f" $high]
 puts $report [format "decap_share_pct     %.2f" $share]
 close $report
-utl::info FLW 994 [format "%d decap cells in %.2f%% of the free site area" $index $share]
+utl::info FLW 994 [format "%d decap cells added, decap in %.2f%% of the free site area" $index $share]

@@ -285,6 +285,14 @@ foreach name $locked {
   }
 }
 
+# Decap again
+# The free sites that legalization left take decap up to DECAP_SHARE
+# again, before this round's detailed routing, so the router clears the
+# decap's Metal1 as it does in the base flow.
+set ::env(DECAP_PREFIX) "decap_$::env(ECO_STEP)_"
+set ::env(DECAP_REPORT) "5_eco_decap.rpt"
+source $::env(FLOW_SCRIPTS)/decap.tcl
+
 # Nets of new, resized or moved cells lose their wires
 set touched {}
 foreach inst [$block getInsts] {
