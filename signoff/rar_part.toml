@@ -143,3 +143,14 @@ reason = "status flags that change at most once per transfer, each bit synchroni
 scheme = "qualified"
 from   = ["u_regs/holding_*"]
 reason = "holding registers change only at the start of a transfer and are loaded after the request is synchronized"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The peak workload's window, from the first to the last echo taken: both
+# lanes valid every cycle while the partition reads out and clears.
+[power]
+workload = "test=workload"
+from_ns  = "echo_from_ns"
+to_ns    = "echo_to_ns"

@@ -151,6 +151,12 @@ reason = "one-hot tracker state, each bit synchronized alone for ring readback o
 # Tap pairs on the outermost TopMetal2 straps, as the floorplan places them
 # (2_taps.rpt of the top's floorplan): three on the north edge at 25, 50 and
 # 75% of the width, two on the south edge at 33 and 67%.
+# Power and IR are taken over the peak workload's window, from the first
+# to the last echo taken, in which both lanes are valid every cycle while
+# every partition reads out and clears a closed half.
 [power]
+workload    = "test=workload"
+from_ns     = "echo_from_ns"
+to_ns       = "echo_to_ns"
 sources.VDD = [["TopMetal2", 522.360, 2351.800], ["TopMetal2", 1044.720, 2351.800], ["TopMetal2", 1567.080, 2351.800], ["TopMetal2", 696.480, 71.800], ["TopMetal2", 1392.960, 71.800]]
 sources.VSS = [["TopMetal2", 522.360, 2321.800], ["TopMetal2", 1044.720, 2321.800], ["TopMetal2", 1567.080, 2321.800], ["TopMetal2", 696.480, 41.800], ["TopMetal2", 1392.960, 41.800]]
