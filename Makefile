@@ -84,7 +84,7 @@ stage-dates:
 # The target fails unless every verdict is a pass, or OPEN with all misses
 # on the pending list.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
-OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
+OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets cell-table
 SIGNOFF_ARGS   ?=
 
 # judge LEVEL THREADS: one sign-off run and its verdict line

@@ -212,6 +212,19 @@ check-targets-bad:
 	@echo "targets failed all three bad cases, as it must"
 
 # ----------------------------------------------------------------------------
+# Cells by class
+# ----------------------------------------------------------------------------
+
+.PHONY: cell-table
+cell-table:
+	mkdir -p $(CHECKS)
+	env CELL_LEVEL=rar_part CELL_DB=$(PART_DB) CELL_SYNTH=$(CHECK_PART_BASE)/1_synth.odb CELL_OUT=$(CHECKS)/cells_rar_part.txt \
+	  $(CHECK_OPENROAD) scripts/cell_table.tcl
+	env CELL_LEVEL=rar_top CELL_DB=$(TOP_DB) CELL_SYNTH=$(CHECK_TOP_BASE)/1_synth.odb CELL_OUT=$(CHECKS)/cells_rar_top.txt \
+	  $(CHECK_OPENROAD) scripts/cell_table.tcl
+	cat $(CHECKS)/cells_rar_part.txt $(CHECKS)/cells_rar_top.txt
+
+# ----------------------------------------------------------------------------
 # Views of placed databases
 # ----------------------------------------------------------------------------
 
