@@ -54,6 +54,10 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export HOLD_SLACK_MARGIN  = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
+# Tie cells shared by pins within one bin, up to the fanout limit
+export TIE_SHARE_BIN   = 30
+export TIE_SHARE_LOADS = 8
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -3,4 +3,5 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/tie_share.tcl
 source $::env(FLOW_SCRIPTS)/flow_checks.tcl
