@@ -26,6 +26,18 @@ module rar_echo_steer (
   localparam int         STORE_DEPTH  = FIFO_DEPTH - 1;
   localparam logic [1:0] MARKER_TRAIN = 2'b11;
 
+  // Unsigned compare of two groups in three slices of five bits, to keep
+  // synthesis from forming one ripple chain across all fifteen
+  function automatic logic less(input logic [14:0] left, input logic [14:0] right);
+    logic [2:0] slice_less;
+    logic [2:0] slice_equal;
+    for (int slice = 0; slice < 3; slice++) begin
+      slice_less[slice]  = left[5*slice +: 5] < right[5*slice +: 5];
+      slice_equal[slice] = left[5*slice +: 5] == right[5*slice +: 5];
+    end
+    return slice_less[2] | (slice_equal[2] & slice_less[1]) | (slice_equal[2] & slice_equal[1] & slice_less[0]);
+  endfunction
+
   // Group of a lane word against the base and its successor:
   // {below the base, at the base, at the successor}
   function automatic logic [2:0] position(
@@ -33,7 +45,7 @@ module rar_echo_steer (
     input logic [14:0] base_group,
     input logic [14:0] next_group
   );
-    return {{1'b0, word_group} < base_group, {1'b0, word_group} == base_group, {1'b0, word_group} == next_group};
+    return {less({1'b0, word_group}, base_group), {1'b0, word_group} == base_group, {1'b0, word_group} == next_group};
   endfunction
 
   // Kind of a lane word from its train and marker kind bits:
@@ -59,6 +71,7 @@ module rar_echo_steer (
   logic [1:0][2:0]  head_position;
   logic [1:0][2:0]  head_position_next;
   logic [1:0][1:0]  head_kind;
+  logic [1:0][14:0] head_successor;
   logic [1:0][2:0]  skid_position;
   logic [1:0][2:0]  skid_position_next;
   logic [1:0][2:0]  pin_position;
@@ -66,6 +79,7 @@ module rar_echo_steer (
   logic [1:0]       skid_valid;
   logic [1:0]       skid_valid_next;
   logic [1:0][31:0] skid_data;
+  logic [1:0][14:0] skid_successor;
   logic [3:0]       part_seen;
   logic             parts_started;
 
@@ -121,6 +135,8 @@ module rar_echo_steer (
   logic             same_target;
   logic             pick_lane0;
   logic [14:0]      lower;
+  logic [14:0]      lower_successor;
+  logic             hold_lanes;
   logic [7:0]       frame_distance;
   logic             frames_equal;
   logic [13:0]      marker_group;
@@ -168,15 +184,18 @@ module rar_echo_steer (
       skid_position[lane] <= skid_position_next[lane];
 
       if (head_free[lane] && skid_valid[lane]) begin
-        head_data[lane] <= skid_data[lane];
-        head_kind[lane] <= kind(skid_data[lane][13:11]);
+        head_data[lane]      <= skid_data[lane];
+        head_kind[lane]      <= kind(skid_data[lane][13:11]);
+        head_successor[lane] <= skid_successor[lane];
       end else if (head_free[lane] && accept[lane]) begin
-        head_data[lane] <= pin_data[lane];
-        head_kind[lane] <= kind(pin_data[lane][13:11]);
+        head_data[lane]      <= pin_data[lane];
+        head_kind[lane]      <= kind(pin_data[lane][13:11]);
+        head_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
       end
 
       if (!head_free[lane] && accept[lane]) begin
-        skid_data[lane] <= pin_data[lane];
+        skid_data[lane]      <= pin_data[lane];
+        skid_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
       end
     end
   end
@@ -235,9 +254,14 @@ module rar_echo_steer (
   assign open_next_due = tracking & open_base & !open_successor & |(grouped & at_successor);
   assign marker_due    = close_due | open_base_due | open_next_due;
   assign marker_write  = marker_due & (&space_one);
-  assign lane_cycle    = tracking & !check_due & !marker_due & !advance_due;
+  assign lane_cycle    = tracking & !all_finished & !hold_lanes;
   assign start_due     = state_idle & (&grouped);
   assign base_change   = start_due | advance_due | (marker_write & close_due);
+
+  // The lane cycle is formed without the due terms above, which add depth
+  // in front of every head register. While tracking, each of them implies
+  // that all lanes are finished or that a group waits for its open marker.
+  assign hold_lanes = open_base ? (!open_successor & |(grouped & at_successor)) : |(grouped & at_base);
 
   // Lane handling, with the lane cycle applied last. Only one late echo is
   // counted in a cycle.
@@ -261,8 +285,9 @@ module rar_echo_steer (
   end
 
   // Lower group of the lanes that are not done
-  assign pick_lane0 = done[1] | (!done[0] & (group[0] <= group[1]));
-  assign lower      = pick_lane0 ? group[0] : group[1];
+  assign pick_lane0      = done[1] | (!done[0] & !less(group[1], group[0]));
+  assign lower           = pick_lane0 ? group[0] : group[1];
+  assign lower_successor = pick_lane0 ? head_successor[0] : head_successor[1];
 
   // Frame numbers. A distance of 1 to 127 puts lane 0 behind, and one of
   // 128 to 255 puts lane 1 behind.
@@ -307,12 +332,12 @@ module rar_echo_steer (
       // the increment out of the position compare.
       if (start_due) begin
         base           <= lower;
-        successor      <= lower + 15'd1;
+        successor      <= lower_successor;
         open_base      <= 1'b0;
         open_successor <= 1'b0;
       end else if (advance_due) begin
         base      <= lower;
-        successor <= lower + 15'd1;
+        successor <= lower_successor;
       end else if (marker_write && close_due) begin
         base           <= successor;
         successor      <= successor + 15'd1;
@@ -367,6 +392,9 @@ module rar_echo_steer (
       assert (!echo_write[1] || (group[1] == base && open_base) || (group[1] == successor && open_successor));
       assert (!(marker_write && echo_write != 2'b00));
       assert (!advance_due || lower > base);
+      assert (!head_valid[0] || head_successor[0] == group[0] + 15'd1);
+      assert (!head_valid[1] || head_successor[1] == group[1] + 15'd1);
+      assert (lane_cycle == (tracking & !check_due & !marker_due & !advance_due));
       assert (!head_valid[0] || head_kind[0] == kind(head_data[0][13:11]));
       assert (!head_valid[1] || head_kind[1] == kind(head_data[1][13:11]));
     end
@@ -397,6 +425,10 @@ module rar_echo_steer (
     logic [3:0]                   stored_kept;
     logic [4:0]                   count;
     logic [4:0]                   count_kept;
+    logic [4:0]                   count_down;
+    logic [4:0]                   count_up;
+    logic [4:0]                   count_up2;
+    logic [3:0]                   count_below;
     logic                         write_lane0;
     logic                         write_lane1;
     logic                         write_first;
@@ -423,6 +455,14 @@ module rar_echo_steer (
     assign pop          = output_valid & part_ready[part];
     assign count_kept   = count + {3'b000, write_count};
 
+    // Count and space for each number of writes, formed from the count alone
+    // so that the writes only select among them. Bit k of count_below is
+    // set while the count is below 16 - k.
+    assign count_down  = count - 5'd1;
+    assign count_up    = count + 5'd1;
+    assign count_up2   = count + 5'd2;
+    assign count_below = {count < 5'(FIFO_DEPTH - 3), count < 5'(FIFO_DEPTH - 2), count < 5'(FIFO_DEPTH - 1), count < 5'(FIFO_DEPTH)};
+
     rar_fifo_stage u_stage (
       .clk           (clk),
       .lane_word     (lane_word),
@@ -447,9 +487,21 @@ module rar_echo_steer (
         staged_second       <= write_second;
         staged_marker_first <= marker_write;
         staged_lane0_first  <= write_lane0;
-        count               <= pop ? count_kept - 5'd1 : count_kept;
-        space_one[part]     <= pop | (count_kept < 5'(FIFO_DEPTH));
-        space_two[part]     <= pop ? (count_kept < 5'(FIFO_DEPTH)) : (count_kept < 5'(FIFO_DEPTH - 1));
+
+        if (write_second) begin
+          count           <= pop ? count_up : count_up2;
+          space_one[part] <= pop | count_below[2];
+          space_two[part] <= pop ? count_below[2] : count_below[3];
+        end else if (write_first) begin
+          count           <= pop ? count : count_up;
+          space_one[part] <= pop | count_below[1];
+          space_two[part] <= pop ? count_below[1] : count_below[2];
+        end else begin
+          count           <= pop ? count_down : count;
+          space_one[part] <= pop | count_below[0];
+          space_two[part] <= pop ? count_below[0] : count_below[1];
+        end
+
         assert (count_kept <= 5'(FIFO_DEPTH));
         assert (count == {1'b0, stored} + {4'b0000, output_valid} + {3'b000, staged_count});
       end
