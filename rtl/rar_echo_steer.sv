@@ -75,6 +75,9 @@ module rar_echo_steer (
   logic [1:0][2:0]  skid_position;
   logic [1:0][2:0]  skid_position_next;
   logic [1:0][2:0]  pin_position;
+  logic [1:0][2:0]  pin_position_closed;
+  logic [1:0][2:0]  head_position_closed;
+  logic [1:0][2:0]  skid_position_closed;
   logic [1:0][13:0] settle_head_group;
   logic [1:0]       skid_valid;
   logic [1:0]       skid_valid_next;
@@ -90,6 +93,7 @@ module rar_echo_steer (
   logic             settle;
   logic [14:0]      base;
   logic [14:0]      successor;
+  logic [14:0]      after;
   logic             open_base;
   logic             open_successor;
   logic [1:0][1:0]  lead;
@@ -132,6 +136,7 @@ module rar_echo_steer (
   logic             lane_cycle;
   logic             start_due;
   logic             base_change;
+  logic             close_write;
   logic             same_target;
   logic             pick_lane0;
   logic [14:0]      lower;
@@ -168,16 +173,29 @@ module rar_echo_steer (
     assign skid_valid_next[lane] = !head_free[lane] & (skid_valid[lane] | accept[lane]);
     assign pin_position[lane]    = position(pin_data[lane][31:18], base, successor);
 
+    // Positions after a close, against the successor and the group after it.
+    // A held word only shifts down by one group.
+    assign pin_position_closed[lane]  = position(pin_data[lane][31:18], successor, after);
+    assign head_position_closed[lane] = {head_position[lane][2] | head_position[lane][1], head_position[lane][0], {1'b0, head_data[lane][31:18]} == after};
+    assign skid_position_closed[lane] = {skid_position[lane][2] | skid_position[lane][1], skid_position[lane][0], {1'b0, skid_data[lane][31:18]} == after};
+
     // In a settling cycle no word is taken and the base is already the new
-    // one, so only the words held in the head and skid are placed again.
+    // one, so only the words held in the head and skid are placed again. A
+    // close takes no word either, and moves the base by one group without a
+    // settling cycle.
     assign settle_head_group[lane]  = head_valid[lane] ? head_data[lane][31:18] : skid_data[lane][31:18];
     assign head_position_next[lane] = (settle && (head_valid[lane] || skid_valid[lane])) ? position(settle_head_group[lane], base, successor)
+                                    : (close_write && !head_free[lane])                  ? head_position_closed[lane]
+                                    : (close_write && skid_valid[lane])                  ? skid_position_closed[lane]
+                                    : close_write                                        ? pin_position_closed[lane]
                                     : !head_free[lane]                                   ? head_position[lane]
                                     : skid_valid[lane]                                   ? skid_position[lane]
                                     :                                                      pin_position[lane];
-    assign skid_position_next[lane] = (!head_free[lane] && accept[lane]) ? pin_position[lane]
-                                    : settle                             ? position(skid_data[lane][31:18], base, successor)
-                                    :                                      skid_position[lane];
+    assign skid_position_next[lane] = (!head_free[lane] && accept[lane] && close_write) ? pin_position_closed[lane]
+                                    : (!head_free[lane] && accept[lane])                ? pin_position[lane]
+                                    : settle                                            ? position(skid_data[lane][31:18], base, successor)
+                                    : close_write                                       ? skid_position_closed[lane]
+                                    :                                                     skid_position[lane];
 
     always_ff @(posedge clk) begin
       head_position[lane] <= head_position_next[lane];
@@ -242,8 +260,9 @@ module rar_echo_steer (
     assign late_end[lane] = grouped[lane] & below[lane] & !is_echo[lane];
   end
 
-  // Decisions. A change of base costs one settling cycle, in which the head
-  // positions are formed against the new base and nothing is decided.
+  // Decisions. A start or an advance of the base costs one settling cycle,
+  // in which the head positions are formed against the new base and nothing
+  // is decided.
   assign tracking      = state_active & !settle;
   assign both_done     = &done;
   assign all_finished  = &finished;
@@ -256,7 +275,8 @@ module rar_echo_steer (
   assign marker_write  = marker_due & (&space_one);
   assign lane_cycle    = tracking & !all_finished & !hold_lanes;
   assign start_due     = state_idle & (&grouped);
-  assign base_change   = start_due | advance_due | (marker_write & close_due);
+  assign close_write   = marker_write & close_due;
+  assign base_change   = start_due | advance_due;
 
   // The lane cycle is formed without the due terms above, which add depth
   // in front of every head register. While tracking, each of them implies
@@ -306,6 +326,7 @@ module rar_echo_steer (
       settle         <= 1'b0;
       base           <= '0;
       successor      <= 15'd1;
+      after          <= 15'd2;
       open_base      <= 1'b0;
       open_successor <= 1'b0;
       lead           <= '0;
@@ -338,15 +359,23 @@ module rar_echo_steer (
       end else if (advance_due) begin
         base      <= lower;
         successor <= lower_successor;
-      end else if (marker_write && close_due) begin
+      end else if (close_write) begin
         base           <= successor;
-        successor      <= successor + 15'd1;
+        successor      <= after;
         open_base      <= open_successor;
         open_successor <= 1'b0;
       end else if (marker_write && open_base_due) begin
         open_base <= 1'b1;
       end else if (marker_write) begin
         open_successor <= 1'b1;
+      end
+
+      // The group after the successor follows a moved base in its settling
+      // cycle, so that no increment follows the choice of the lower group.
+      if (settle) begin
+        after <= successor + 15'd1;
+      end else if (close_write) begin
+        after <= after + 15'd1;
       end
 
       // Groups passed by delivered words, counted from the base
@@ -381,6 +410,7 @@ module rar_echo_steer (
       // reaches a FIFO only while its group is open
       assert (state_resync + state_idle + state_active == 2'd1);
       assert (successor == base + 15'd1);
+      assert (settle || after == base + 15'd2);
       assert (!open_successor || open_base);
       assert (open_base || lead == '0);
       assert (lead[0] != 2'd3 && lead[1] != 2'd3);
