@@ -26,6 +26,18 @@ module rar_echo_steer (
   localparam int         STORE_DEPTH  = FIFO_DEPTH - 1;
   localparam logic [1:0] MARKER_TRAIN = 2'b11;
 
+  // Unsigned compare of two groups in three slices of five bits, to keep
+  // synthesis from forming one ripple chain across all fifteen
+  function automatic logic less(input logic [14:0] left, input logic [14:0] right);
+    logic [2:0] slice_less;
+    logic [2:0] slice_equal;
+    for (int slice = 0; slice < 3; slice++) begin
+      slice_less[slice]  = left[5*slice +: 5] < right[5*slice +: 5];
+      slice_equal[slice] = left[5*slice +: 5] == right[5*slice +: 5];
+    end
+    return slice_less[2] | (slice_equal[2] & slice_less[1]) | (slice_equal[2] & slice_equal[1] & slice_less[0]);
+  endfunction
+
   // Group of a lane word against the base and its successor:
   // {below the base, at the base, at the successor}
   function automatic logic [2:0] position(
@@ -33,7 +45,7 @@ module rar_echo_steer (
     input logic [14:0] base_group,
     input logic [14:0] next_group
   );
-    return {{1'b0, word_group} < base_group, {1'b0, word_group} == base_group, {1'b0, word_group} == next_group};
+    return {less({1'b0, word_group}, base_group), {1'b0, word_group} == base_group, {1'b0, word_group} == next_group};
   endfunction
 
   // Kind of a lane word from its train and marker kind bits:
@@ -59,13 +71,18 @@ module rar_echo_steer (
   logic [1:0][2:0]  head_position;
   logic [1:0][2:0]  head_position_next;
   logic [1:0][1:0]  head_kind;
+  logic [1:0][14:0] head_successor;
   logic [1:0][2:0]  skid_position;
   logic [1:0][2:0]  skid_position_next;
   logic [1:0][2:0]  pin_position;
+  logic [1:0][2:0]  pin_position_closed;
+  logic [1:0][2:0]  head_position_closed;
+  logic [1:0][2:0]  skid_position_closed;
   logic [1:0][13:0] settle_head_group;
   logic [1:0]       skid_valid;
   logic [1:0]       skid_valid_next;
   logic [1:0][31:0] skid_data;
+  logic [1:0][14:0] skid_successor;
   logic [3:0]       part_seen;
   logic             parts_started;
 
@@ -76,6 +93,7 @@ module rar_echo_steer (
   logic             settle;
   logic [14:0]      base;
   logic [14:0]      successor;
+  logic [14:0]      after;
   logic             open_base;
   logic             open_successor;
   logic [1:0][1:0]  lead;
@@ -118,9 +136,12 @@ module rar_echo_steer (
   logic             lane_cycle;
   logic             start_due;
   logic             base_change;
+  logic             close_write;
   logic             same_target;
   logic             pick_lane0;
   logic [14:0]      lower;
+  logic [14:0]      lower_successor;
+  logic             hold_lanes;
   logic [7:0]       frame_distance;
   logic             frames_equal;
   logic [13:0]      marker_group;
@@ -152,31 +173,47 @@ module rar_echo_steer (
     assign skid_valid_next[lane] = !head_free[lane] & (skid_valid[lane] | accept[lane]);
     assign pin_position[lane]    = position(pin_data[lane][31:18], base, successor);
 
+    // Positions after a close, against the successor and the group after it.
+    // A held word only shifts down by one group.
+    assign pin_position_closed[lane]  = position(pin_data[lane][31:18], successor, after);
+    assign head_position_closed[lane] = {head_position[lane][2] | head_position[lane][1], head_position[lane][0], {1'b0, head_data[lane][31:18]} == after};
+    assign skid_position_closed[lane] = {skid_position[lane][2] | skid_position[lane][1], skid_position[lane][0], {1'b0, skid_data[lane][31:18]} == after};
+
     // In a settling cycle no word is taken and the base is already the new
-    // one, so only the words held in the head and skid are placed again.
+    // one, so only the words held in the head and skid are placed again. A
+    // close takes no word either, and moves the base by one group without a
+    // settling cycle.
     assign settle_head_group[lane]  = head_valid[lane] ? head_data[lane][31:18] : skid_data[lane][31:18];
     assign head_position_next[lane] = (settle && (head_valid[lane] || skid_valid[lane])) ? position(settle_head_group[lane], base, successor)
+                                    : (close_write && !head_free[lane])                  ? head_position_closed[lane]
+                                    : (close_write && skid_valid[lane])                  ? skid_position_closed[lane]
+                                    : close_write                                        ? pin_position_closed[lane]
                                     : !head_free[lane]                                   ? head_position[lane]
                                     : skid_valid[lane]                                   ? skid_position[lane]
                                     :                                                      pin_position[lane];
-    assign skid_position_next[lane] = (!head_free[lane] && accept[lane]) ? pin_position[lane]
-                                    : settle                             ? position(skid_data[lane][31:18], base, successor)
-                                    :                                      skid_position[lane];
+    assign skid_position_next[lane] = (!head_free[lane] && accept[lane] && close_write) ? pin_position_closed[lane]
+                                    : (!head_free[lane] && accept[lane])                ? pin_position[lane]
+                                    : settle                                            ? position(skid_data[lane][31:18], base, successor)
+                                    : close_write                                       ? skid_position_closed[lane]
+                                    :                                                     skid_position[lane];
 
     always_ff @(posedge clk) begin
       head_position[lane] <= head_position_next[lane];
       skid_position[lane] <= skid_position_next[lane];
 
       if (head_free[lane] && skid_valid[lane]) begin
-        head_data[lane] <= skid_data[lane];
-        head_kind[lane] <= kind(skid_data[lane][13:11]);
+        head_data[lane]      <= skid_data[lane];
+        head_kind[lane]      <= kind(skid_data[lane][13:11]);
+        head_successor[lane] <= skid_successor[lane];
       end else if (head_free[lane] && accept[lane]) begin
-        head_data[lane] <= pin_data[lane];
-        head_kind[lane] <= kind(pin_data[lane][13:11]);
+        head_data[lane]      <= pin_data[lane];
+        head_kind[lane]      <= kind(pin_data[lane][13:11]);
+        head_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
       end
 
       if (!head_free[lane] && accept[lane]) begin
-        skid_data[lane] <= pin_data[lane];
+        skid_data[lane]      <= pin_data[lane];
+        skid_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
       end
     end
   end
@@ -223,8 +260,9 @@ module rar_echo_steer (
     assign late_end[lane] = grouped[lane] & below[lane] & !is_echo[lane];
   end
 
-  // Decisions. A change of base costs one settling cycle, in which the head
-  // positions are formed against the new base and nothing is decided.
+  // Decisions. A start or an advance of the base costs one settling cycle,
+  // in which the head positions are formed against the new base and nothing
+  // is decided.
   assign tracking      = state_active & !settle;
   assign both_done     = &done;
   assign all_finished  = &finished;
@@ -235,9 +273,15 @@ module rar_echo_steer (
   assign open_next_due = tracking & open_base & !open_successor & |(grouped & at_successor);
   assign marker_due    = close_due | open_base_due | open_next_due;
   assign marker_write  = marker_due & (&space_one);
-  assign lane_cycle    = tracking & !check_due & !marker_due & !advance_due;
+  assign lane_cycle    = tracking & !all_finished & !hold_lanes;
   assign start_due     = state_idle & (&grouped);
-  assign base_change   = start_due | advance_due | (marker_write & close_due);
+  assign close_write   = marker_write & close_due;
+  assign base_change   = start_due | advance_due;
+
+  // The lane cycle is formed without the due terms above, which add depth
+  // in front of every head register. While tracking, each of them implies
+  // that all lanes are finished or that a group waits for its open marker.
+  assign hold_lanes = open_base ? (!open_successor & |(grouped & at_successor)) : |(grouped & at_base);
 
   // Lane handling, with the lane cycle applied last. Only one late echo is
   // counted in a cycle.
@@ -261,8 +305,9 @@ module rar_echo_steer (
   end
 
   // Lower group of the lanes that are not done
-  assign pick_lane0 = done[1] | (!done[0] & (group[0] <= group[1]));
-  assign lower      = pick_lane0 ? group[0] : group[1];
+  assign pick_lane0      = done[1] | (!done[0] & !less(group[1], group[0]));
+  assign lower           = pick_lane0 ? group[0] : group[1];
+  assign lower_successor = pick_lane0 ? head_successor[0] : head_successor[1];
 
   // Frame numbers. A distance of 1 to 127 puts lane 0 behind, and one of
   // 128 to 255 puts lane 1 behind.
@@ -281,6 +326,7 @@ module rar_echo_steer (
       settle         <= 1'b0;
       base           <= '0;
       successor      <= 15'd1;
+      after          <= 15'd2;
       open_base      <= 1'b0;
       open_successor <= 1'b0;
       lead           <= '0;
@@ -307,21 +353,29 @@ module rar_echo_steer (
       // the increment out of the position compare.
       if (start_due) begin
         base           <= lower;
-        successor      <= lower + 15'd1;
+        successor      <= lower_successor;
         open_base      <= 1'b0;
         open_successor <= 1'b0;
       end else if (advance_due) begin
         base      <= lower;
-        successor <= lower + 15'd1;
-      end else if (marker_write && close_due) begin
+        successor <= lower_successor;
+      end else if (close_write) begin
         base           <= successor;
-        successor      <= successor + 15'd1;
+        successor      <= after;
         open_base      <= open_successor;
         open_successor <= 1'b0;
       end else if (marker_write && open_base_due) begin
         open_base <= 1'b1;
       end else if (marker_write) begin
         open_successor <= 1'b1;
+      end
+
+      // The group after the successor follows a moved base in its settling
+      // cycle, so that no increment follows the choice of the lower group.
+      if (settle) begin
+        after <= successor + 15'd1;
+      end else if (close_write) begin
+        after <= after + 15'd1;
       end
 
       // Groups passed by delivered words, counted from the base
@@ -356,6 +410,7 @@ module rar_echo_steer (
       // reaches a FIFO only while its group is open
       assert (state_resync + state_idle + state_active == 2'd1);
       assert (successor == base + 15'd1);
+      assert (settle || after == base + 15'd2);
       assert (!open_successor || open_base);
       assert (open_base || lead == '0);
       assert (lead[0] != 2'd3 && lead[1] != 2'd3);
@@ -367,6 +422,9 @@ module rar_echo_steer (
       assert (!echo_write[1] || (group[1] == base && open_base) || (group[1] == successor && open_successor));
       assert (!(marker_write && echo_write != 2'b00));
       assert (!advance_due || lower > base);
+      assert (!head_valid[0] || head_successor[0] == group[0] + 15'd1);
+      assert (!head_valid[1] || head_successor[1] == group[1] + 15'd1);
+      assert (lane_cycle == (tracking & !check_due & !marker_due & !advance_due));
       assert (!head_valid[0] || head_kind[0] == kind(head_data[0][13:11]));
       assert (!head_valid[1] || head_kind[1] == kind(head_data[1][13:11]));
     end
@@ -397,6 +455,10 @@ module rar_echo_steer (
     logic [3:0]                   stored_kept;
     logic [4:0]                   count;
     logic [4:0]                   count_kept;
+    logic [4:0]                   count_down;
+    logic [4:0]                   count_up;
+    logic [4:0]                   count_up2;
+    logic [3:0]                   count_below;
     logic                         write_lane0;
     logic                         write_lane1;
     logic                         write_first;
@@ -423,6 +485,14 @@ module rar_echo_steer (
     assign pop          = output_valid & part_ready[part];
     assign count_kept   = count + {3'b000, write_count};
 
+    // Count and space for each number of writes, formed from the count alone
+    // so that the writes only select among them. Bit k of count_below is
+    // set while the count is below 16 - k.
+    assign count_down  = count - 5'd1;
+    assign count_up    = count + 5'd1;
+    assign count_up2   = count + 5'd2;
+    assign count_below = {count < 5'(FIFO_DEPTH - 3), count < 5'(FIFO_DEPTH - 2), count < 5'(FIFO_DEPTH - 1), count < 5'(FIFO_DEPTH)};
+
     rar_fifo_stage u_stage (
       .clk           (clk),
       .lane_word     (lane_word),
@@ -447,9 +517,21 @@ module rar_echo_steer (
         staged_second       <= write_second;
         staged_marker_first <= marker_write;
         staged_lane0_first  <= write_lane0;
-        count               <= pop ? count_kept - 5'd1 : count_kept;
-        space_one[part]     <= pop | (count_kept < 5'(FIFO_DEPTH));
-        space_two[part]     <= pop ? (count_kept < 5'(FIFO_DEPTH)) : (count_kept < 5'(FIFO_DEPTH - 1));
+
+        if (write_second) begin
+          count           <= pop ? count_up : count_up2;
+          space_one[part] <= pop | count_below[2];
+          space_two[part] <= pop ? count_below[2] : count_below[3];
+        end else if (write_first) begin
+          count           <= pop ? count : count_up;
+          space_one[part] <= pop | count_below[1];
+          space_two[part] <= pop ? count_below[1] : count_below[2];
+        end else begin
+          count           <= pop ? count_down : count;
+          space_one[part] <= pop | count_below[0];
+          space_two[part] <= pop ? count_below[0] : count_below[1];
+        end
+
         assert (count_kept <= 5'(FIFO_DEPTH));
         assert (count == {1'b0, stored} + {4'b0000, output_valid} + {3'b000, staged_count});
       end
