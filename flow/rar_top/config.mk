@@ -22,6 +22,11 @@ export BLOCK_FAST_VIEWS = $(BLOCK_RESULTS)/rar_part_fast.lib
 export BLOCK_TYP_VIEWS  = $(BLOCK_RESULTS)/rar_part_typ.lib
 export BLOCK_GDS_VIEWS  = $(wildcard $(BLOCK_RESULTS)/6_final.gds)
 
+# The partition's GDS holds the SRAM cell. Merged beside it, the kit's SRAM
+# GDS laid every SRAM shape twice, so it is merged only while the partition
+# has no layout yet.
+export ADDITIONAL_GDS   = $(if $(BLOCK_GDS_VIEWS),$(BLOCK_GDS_VIEWS),$(PLATFORM_DIR)/gds/$(SRAM_MASTER).gds)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
