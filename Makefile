@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff clean
+.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff views clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,19 @@ signoff:
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of both levels from the final databases that make signoff built,
+# written to build/handoff with a manifest. Each session takes one thread.
+HANDOFF_JOBS ?= 2
+
+handoff:
+	$(MAKE) -C flow handoff -j $(HANDOFF_JOBS) NUM_CORES=1
+
+views: handoff
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -111,4 +124,4 @@ ci: cases-check model-test check-four-state check-four-state-bad bench mutants p
 include scripts/checks.mk
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

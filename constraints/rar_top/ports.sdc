@@ -5,7 +5,11 @@
 source /opt/signoff/sdc.tcl
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without a driving cell, because the model
+# would count its delay into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Budgets
