@@ -300,7 +300,7 @@ handoff-part-sdc-%:
 # Top
 handoff-top-gds:
 	klayout -b -r $(HANDOFF_SCRIPTS)/handoff_gds.py -rd input=$(TOP_FILLED) -rd block=$(PART_FILLED) \
-	  -rd cell=rar_part -rd count=4 -rd output=$(HANDOFF_TOP)/rar_top.gds
+	  -rd topcell=rar_top -rd cell=rar_part -rd count=4 -rd output=$(HANDOFF_TOP)/rar_top.gds
 
 handoff-top-layout:
 	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=1 RUN_LOG_NAME_STEM=8_handoff_layout

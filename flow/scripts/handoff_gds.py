@@ -8,6 +8,7 @@ import sys
 import pya
 
 top_path    = input
+top_name    = topcell
 block_path  = block
 block_name  = cell
 expected    = int(count)
@@ -26,7 +27,9 @@ def is_empty(cell):
 
 layout = pya.Layout()
 layout.read(top_path)
-top = layout.top_cell()
+top = layout.cell(top_name)
+if top is None:
+    fail(f"{top_path} has no cell {top_name}")
 placed = layout.cell(block_name)
 if placed is None:
     fail(f"{top_path} has no cell {block_name}")
