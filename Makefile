@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff views clean
+.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff views ir-map clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -114,6 +114,15 @@ handoff:
 	$(MAKE) -C flow handoff -j $(HANDOFF_JOBS) NUM_CORES=1
 
 views: handoff
+
+# Drop maps of the top from its sign-off run, at 1.25 times the workload's
+# power, with the partition's own drop added to the figures
+IR_MAP = build/ir_map
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py --top-ir build/signoff/rar_top/ir --part-ir build/signoff/rar_part/ir \
+	  --def build/signoff/rar_top/layout/final.def --block-lef build/flow/rar_part/views/rar_part.lef \
+	  --config signoff/rar_top.toml --out $(IR_MAP)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
