@@ -253,17 +253,18 @@ top-ir-early: top-timing
 
 # Views of both levels from their final databases, in build/handoff. The
 # partition's timing views, parasitics and abstract are those that the top
-# was built on. The top's are written here, each timing corner in a session
-# of its own. The databases are checked rather than made prerequisites, so
-# that a missing one stops the target instead of starting the flow.
+# was built on, the abstract with antenna areas added. The top's are written
+# here, each timing corner in a session of its own. The databases are
+# checked rather than made prerequisites, so that a missing one stops the
+# target instead of starting the flow.
 HANDOFF          = $(ROOT)/build/handoff
 HANDOFF_PART     = $(HANDOFF)/rar_part
 HANDOFF_TOP      = $(HANDOFF)/rar_top
 HANDOFF_MODES    = func shift bist
 HANDOFF_SCRIPTS  = $(ROOT)/flow/scripts
-PART_COPIES      = rar_part.lef $(foreach corner,$(VIEW_CORNERS),rar_part_$(corner).lib rar_part_$(corner).spef)
+PART_COPIES      = $(foreach corner,$(VIEW_CORNERS),rar_part_$(corner).lib rar_part_$(corner).spef)
 HANDOFF_INPUTS   = $(PART_ECO_DB) $(PART_FILLED) $(TOP_ECO_DB) $(TOP_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) \
-                   $(SRAM_VIEWS)
+                   $(PART_VIEWS)/rar_part.lef $(SRAM_VIEWS)
 PART_HANDOFF_RUN = $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(PART_ECO_DB) HANDOFF_DIR=$(HANDOFF_PART)
 TOP_HANDOFF_RUN  = $(TOP) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(TOP_ECO_DB) HANDOFF_DIR=$(HANDOFF_TOP)
 
@@ -272,7 +273,7 @@ handoff: handoff-inputs
 	$(MAKE) --no-print-directory handoff-views
 	cd $(ROOT) && python3 scripts/handoff_manifest.py $(HANDOFF) \
 	  --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED) \
-	  $(foreach file,$(PART_COPIES),--copied rar_part/$(file) $(PART_VIEWS)/$(file))
+	  $(foreach file,$(PART_COPIES) rar_part.lef,--copied rar_part/$(file) $(PART_VIEWS)/$(file))
 
 handoff-inputs:
 	for file in $(HANDOFF_INPUTS); do \
@@ -291,7 +292,8 @@ handoff-part-copies:
 	cp $(PART_FILLED) $(HANDOFF_PART)/rar_part.gds
 
 handoff-part-layout:
-	$(PART_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl RUN_LOG_NAME_STEM=8_handoff_layout
+	$(PART_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=$(PART_VIEWS)/rar_part.lef \
+	  RUN_LOG_NAME_STEM=8_handoff_layout
 
 handoff-part-sdc-%:
 	$(PART_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$* \
@@ -302,8 +304,9 @@ handoff-top-gds:
 	klayout -b -r $(HANDOFF_SCRIPTS)/handoff_gds.py -rd input=$(TOP_FILLED) -rd block=$(PART_FILLED) \
 	  -rd topcell=rar_top -rd cell=rar_part -rd count=4 -rd output=$(HANDOFF_TOP)/rar_top.gds
 
-handoff-top-layout:
-	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=1 RUN_LOG_NAME_STEM=8_handoff_layout
+handoff-top-layout: handoff-part-layout
+	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=write \
+	  HANDOFF_ANTENNA_LEFS=$(HANDOFF_PART)/rar_part.lef RUN_LOG_NAME_STEM=8_handoff_layout
 
 handoff-top-corner-%:
 	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_corner.tcl CORNERS=$* RUN_LOG_NAME_STEM=8_handoff_$*

@@ -127,3 +127,38 @@ that `signoff` does not measure. Each verdict goes to
 `build/signoff/summary.txt`. Stages are redone only when their inputs are
 newer. From an empty `build/` it takes about three and a half hours at
 eight threads.
+
+## Hand-off views
+
+```
+make handoff
+```
+
+`make handoff` (also `make views`) writes the views of both levels to
+`build/handoff/rar_part` and `build/handoff/rar_top` from the final databases
+of `make signoff`, and lists every file with its size, source database and
+commit in `build/handoff/MANIFEST.csv`. It stops when a database, a view or a
+product is missing or empty, and it never starts the flow. On the
+release-4 build it takes about three minutes at two threads.
+
+The files of each level are listed below (`NAME` is `rar_part` or `rar_top`).
+
+| File | Contents |
+|------|----------|
+| `NAME.gds` | filled GDS; the top's holds the partition's layout in its four places |
+| `NAME.lef` | abstract with antenna gate and diffusion areas on its signal pins |
+| `NAME_slow.lib`, `_typ`, `_fast` | timing model, one corner per session, without a driving cell |
+| `NAME.v`, `NAME_supplies.v` | netlist without physical-only cells, and with supply pins and every cell |
+| `NAME_slow.spef`, `_typ`, `_fast` | the flow's extraction, capacitance 1.12, 1.00 and 0.88 times nominal |
+| `NAME_func.sdc`, `_shift`, `_bist` | each mode's constraints as written back by OpenSTA, with no sourced file |
+
+The partition's Liberty and SPEF are those that the top was built on. Its
+abstract is the same file with antenna areas added. Note that the mode
+constraints name the register of each clock's mean arrival as the reference
+pin of the port delays, so they hold only for this layout.
+
+`make ir-map` draws the static drop of each supply rail of the top
+(`build/ir_map/rar_top_VDD.png` and `rar_top_VSS.png`) from the voltage files
+of its last sign-off run, at 1.25 times the workload's power. The worst node
+is ringed and the taps are black. `build/ir_map/ir_map.txt` gives the top's
+and the partition's drops and their sum against the 2% limit.
