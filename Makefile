@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff views ir-map clean
+.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -114,6 +114,9 @@ handoff:
 	$(MAKE) -C flow handoff -j $(HANDOFF_JOBS) NUM_CORES=1
 
 views: handoff
+
+handoff-bad:
+	$(MAKE) -C flow handoff-bad
 
 # Drop maps of the top from its sign-off run, at 1.25 times the workload's
 # power, with the partition's own drop added to the figures

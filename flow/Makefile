@@ -315,6 +315,27 @@ handoff-top-sdc-%: $(foreach corner,$(VIEW_CORNERS),handoff-top-corner-$(corner)
 	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$* \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_TOP) RUN_LOG_NAME_STEM=8_handoff_sdc_$*
 
+# The hand-off must stop on an empty database, and its manifest on an empty
+# product (here a copy of the last hand-off with one timing model emptied).
+HANDOFF_CASE = $(BUILD)/cases/handoff
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py $(HANDOFF_CASE)/views \
+                   --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED)
+
+.PHONY: handoff-bad
+handoff-bad:
+	test -s $(HANDOFF)/MANIFEST.csv
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/views
+	: > $(HANDOFF_CASE)/empty.odb
+	if $(MAKE) --no-print-directory handoff-inputs TOP_ECO_DB=$(HANDOFF_CASE)/empty.odb HANDOFF=$(HANDOFF_CASE)/out; then \
+	  echo "handoff passed an empty database"; exit 1; \
+	fi
+	cp -rs $(HANDOFF)/rar_part $(HANDOFF)/rar_top $(HANDOFF_CASE)/views
+	rm $(HANDOFF_CASE)/views/rar_top/rar_top_typ.lib
+	: > $(HANDOFF_CASE)/views/rar_top/rar_top_typ.lib
+	if cd $(ROOT) && $(HANDOFF_MANIFEST); then echo "handoff_manifest passed an empty timing model"; exit 1; fi
+	echo "handoff failed on the empty database and the empty timing model, as it must"
+
 # ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------

@@ -10,9 +10,18 @@ set block  [ord::get_db_block]
 file mkdir $out
 
 # Netlists
-# The logic netlist leaves out fill, tap and decap cells. The netlist with
-# supply pins keeps every cell, as layout-versus-schematic needs.
-write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
+# The logic netlist leaves out cells without signal pins (fill, tap and
+# decap). Antenna diodes stay, because the parasitics name their pins. The
+# netlist with supply pins keeps every cell, as layout-versus-schematic needs.
+set bare {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {![has_signal_pins $master]} {
+      lappend bare [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $bare $out/$design.v
 write_verilog -include_pwr_gnd $out/${design}_supplies.v
 
 # Antenna areas of library pins

@@ -145,7 +145,7 @@ The files of each level are listed below (`NAME` is `rar_part` or `rar_top`).
 
 | File | Contents |
 |------|----------|
-| `NAME.gds` | filled GDS; the top's holds the partition's layout in its four places |
+| `NAME.gds` | filled GDS, the top's with the partition's layout in its four places |
 | `NAME.lef` | abstract with antenna gate and diffusion areas on its signal pins |
 | `NAME_slow.lib`, `_typ`, `_fast` | timing model, one corner per session, without a driving cell |
 | `NAME.v`, `NAME_supplies.v` | netlist without physical-only cells, and with supply pins and every cell |
