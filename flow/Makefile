@@ -256,7 +256,8 @@ top-ir-early: top-timing
 # was built on, the abstract with antenna areas added. The top's are written
 # here, each timing corner in a session of its own. The databases are
 # checked rather than made prerequisites, so that a missing one stops the
-# target instead of starting the flow.
+# target instead of starting the flow. Views and filled GDS older than
+# their database stop it too.
 HANDOFF          = $(ROOT)/build/handoff
 HANDOFF_PART     = $(HANDOFF)/rar_part
 HANDOFF_TOP      = $(HANDOFF)/rar_top
@@ -279,6 +280,10 @@ handoff-inputs:
 	for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
+	for file in $(PART_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) $(PART_VIEWS)/rar_part.lef; do \
+	  test $$file -nt $(PART_ECO_DB) || { echo "handoff: $$file is older than $(PART_ECO_DB)"; exit 1; }; \
+	done
+	test $(TOP_FILLED) -nt $(TOP_ECO_DB) || { echo "handoff: $(TOP_FILLED) is older than $(TOP_ECO_DB)"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP)
 
