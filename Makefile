@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff clean
+.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -112,6 +112,31 @@ signoff: stage-dates
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of both levels from the final databases that make signoff built,
+# written to build/handoff with a manifest. Each session takes one thread.
+HANDOFF_JOBS ?= 2
+
+handoff:
+	$(MAKE) -C flow handoff -j $(HANDOFF_JOBS) NUM_CORES=1
+
+views: handoff
+
+handoff-bad:
+	$(MAKE) -C flow handoff-bad
+
+# Drop maps of the top from its sign-off run, at 1.25 times the workload's
+# power, with the partition's own drop added to the figures
+IR_MAP = build/ir_map
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py --top-ir build/signoff/rar_top/ir --part-ir build/signoff/rar_part/ir \
+	  --def build/signoff/rar_top/layout/final.def --block-lef build/flow/rar_part/views/rar_part.lef \
+	  --config signoff/rar_top.toml --out $(IR_MAP)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -120,4 +145,4 @@ ci: cases-check model-test check-four-state check-four-state-bad bench mutants p
 include scripts/checks.mk
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

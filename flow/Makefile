@@ -248,6 +248,100 @@ top-ir-early: top-timing
 	cat $(TOP_IR_OUT)/top_ir_early.rpt
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of both levels from their final databases, in build/handoff. The
+# partition's timing views, parasitics and abstract are those that the top
+# was built on, the abstract with antenna areas added. The top's are written
+# here, each timing corner in a session of its own. The databases are
+# checked rather than made prerequisites, so that a missing one stops the
+# target instead of starting the flow. Views and filled GDS older than
+# their database stop it too.
+HANDOFF          = $(ROOT)/build/handoff
+HANDOFF_PART     = $(HANDOFF)/rar_part
+HANDOFF_TOP      = $(HANDOFF)/rar_top
+HANDOFF_MODES    = func shift bist
+HANDOFF_SCRIPTS  = $(ROOT)/flow/scripts
+PART_COPIES      = $(foreach corner,$(VIEW_CORNERS),rar_part_$(corner).lib rar_part_$(corner).spef)
+HANDOFF_INPUTS   = $(PART_ECO_DB) $(PART_FILLED) $(TOP_ECO_DB) $(TOP_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) \
+                   $(PART_VIEWS)/rar_part.lef $(SRAM_VIEWS)
+PART_HANDOFF_RUN = $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(PART_ECO_DB) HANDOFF_DIR=$(HANDOFF_PART)
+TOP_HANDOFF_RUN  = $(TOP) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(TOP_ECO_DB) HANDOFF_DIR=$(HANDOFF_TOP)
+
+.PHONY: handoff handoff-inputs handoff-views
+handoff: handoff-inputs
+	$(MAKE) --no-print-directory handoff-views
+	cd $(ROOT) && python3 scripts/handoff_manifest.py $(HANDOFF) \
+	  --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED) \
+	  $(foreach file,$(PART_COPIES) rar_part.lef,--copied rar_part/$(file) $(PART_VIEWS)/$(file))
+
+handoff-inputs:
+	for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	for file in $(PART_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) $(PART_VIEWS)/rar_part.lef; do \
+	  test $$file -nt $(PART_ECO_DB) || { echo "handoff: $$file is older than $(PART_ECO_DB)"; exit 1; }; \
+	done
+	test $(TOP_FILLED) -nt $(TOP_ECO_DB) || { echo "handoff: $(TOP_FILLED) is older than $(TOP_ECO_DB)"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP)
+
+handoff-views: handoff-part-copies handoff-part-layout handoff-top-gds handoff-top-layout \
+               $(foreach corner,$(VIEW_CORNERS),handoff-top-corner-$(corner)) \
+               $(foreach mode,$(HANDOFF_MODES),handoff-part-sdc-$(mode) handoff-top-sdc-$(mode))
+
+# Partition
+handoff-part-copies:
+	cp $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) $(HANDOFF_PART)
+	cp $(PART_FILLED) $(HANDOFF_PART)/rar_part.gds
+
+handoff-part-layout:
+	$(PART_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=$(PART_VIEWS)/rar_part.lef \
+	  RUN_LOG_NAME_STEM=8_handoff_layout
+
+handoff-part-sdc-%:
+	$(PART_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$* \
+	  HANDOFF_SPEF_DIR=$(PART_VIEWS) RUN_LOG_NAME_STEM=8_handoff_sdc_$*
+
+# Top
+handoff-top-gds:
+	klayout -b -r $(HANDOFF_SCRIPTS)/handoff_gds.py -rd input=$(TOP_FILLED) -rd block=$(PART_FILLED) \
+	  -rd topcell=rar_top -rd cell=rar_part -rd count=4 -rd output=$(HANDOFF_TOP)/rar_top.gds
+
+handoff-top-layout: handoff-part-layout
+	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_layout.tcl HANDOFF_LEF=write \
+	  HANDOFF_ANTENNA_LEFS=$(HANDOFF_PART)/rar_part.lef RUN_LOG_NAME_STEM=8_handoff_layout
+
+handoff-top-corner-%:
+	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_corner.tcl CORNERS=$* RUN_LOG_NAME_STEM=8_handoff_$*
+
+handoff-top-sdc-%: $(foreach corner,$(VIEW_CORNERS),handoff-top-corner-$(corner))
+	$(TOP_HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_sdc.tcl CORNERS="$(VIEW_CORNERS)" HANDOFF_MODE=$* \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_TOP) RUN_LOG_NAME_STEM=8_handoff_sdc_$*
+
+# The hand-off must stop on an empty database, and its manifest on an empty
+# product (here a copy of the last hand-off with one timing model emptied).
+HANDOFF_CASE = $(BUILD)/cases/handoff
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py $(HANDOFF_CASE)/views \
+                   --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED)
+
+.PHONY: handoff-bad
+handoff-bad:
+	test -s $(HANDOFF)/MANIFEST.csv
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/views
+	: > $(HANDOFF_CASE)/empty.odb
+	if $(MAKE) --no-print-directory handoff-inputs TOP_ECO_DB=$(HANDOFF_CASE)/empty.odb HANDOFF=$(HANDOFF_CASE)/out; then \
+	  echo "handoff passed an empty database"; exit 1; \
+	fi
+	cp -rs $(HANDOFF)/rar_part $(HANDOFF)/rar_top $(HANDOFF_CASE)/views
+	rm $(HANDOFF_CASE)/views/rar_top/rar_top_typ.lib
+	: > $(HANDOFF_CASE)/views/rar_top/rar_top_typ.lib
+	if cd $(ROOT) && $(HANDOFF_MANIFEST); then echo "handoff_manifest passed an empty timing model"; exit 1; fi
+	echo "handoff failed on the empty database and the empty timing model, as it must"
+
+# ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
