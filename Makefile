@@ -84,7 +84,8 @@ stage-dates:
 # The target fails unless every verdict is a pass, or OPEN with all misses
 # on the pending list.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
-OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets cell-table
+OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
+HANDOFF_STEPS   = cell-table handoff ir-map
 SIGNOFF_ARGS   ?=
 
 # judge LEVEL THREADS: one sign-off run and its verdict line
@@ -104,7 +105,7 @@ signoff: stage-dates
 	wait
 	$(call judge,rar_top,$(NUM_CORES))
 	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict >> $(SIGNOFF_SUMMARY)
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(HANDOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$check: $$verdict" >> $(SIGNOFF_SUMMARY); \
 	done
