@@ -351,6 +351,53 @@ def case_high_floor():
     return lanes, settings
 
 
+# Intervals one fine unit above a bin edge (3841, 3937 = 61 bins and 33,
+# 4033) put the candidates k = 0 to 2 of two echoes 63 fine units apart
+# into different bins, while candidate 3 of both lands in one bin of the
+# fourth quadrant. 128 echoes at each time give a count of 255 there and
+# 128 in every other bin, so only quadrant 3 can set the saturated flag of
+# slots 1 and 3.
+SATURATION_GROUP   = 90
+SATURATION_ECHOES  = 128
+SATURATION_SETTING = Settings(intervals=(3841, 3937, 4033))
+
+
+# Slot 0 holds two peaks in quadrant 3, the weaker one the second range,
+# and slot 2 a peak at the second bin of quadrant 3, which is inserted while
+# the first pair's selection still reads its quadrant 3 candidates.
+HANDOFF_SCENES = {0: [(200, (40, 40, 40)), (230, (25, 25, 25))], 2: [(193, (30, 30, 30))]}
+
+
+def case_saturation():
+    rng      = random.Random(1012)
+    settings = SATURATION_SETTING
+    echoes   = []
+    for partition in range(4):
+        for slot, targets in HANDOFF_SCENES.items():
+            scene = clean_scene(pixel_of(SATURATION_GROUP, partition, slot), targets, settings)
+            if scene is None:
+                sys.exit(f"saturation: scene of slot {slot} is not clean")
+            echoes += scene
+        for slot in (1, 3):
+            pixel    = pixel_of(SATURATION_GROUP, partition, slot)
+            train    = (slot + partition) % 3
+            interval = settings.interval(train)
+            top_bin  = 200 + 9 * slot + 2 * partition
+            for offset in (0, 63):
+                time    = 64 * top_bin + offset - 3 * interval
+                echoes += [echo_word(pixel, train, time)] * SATURATION_ECHOES
+    counts = model.count_group(map(model.decode, echoes), settings, [0] * 4)
+    for pixel, histogram in counts.items():
+        full   = [b for t in range(3) for b in range(model.BINS) if histogram[t][b] >= model.COUNT_LIMIT]
+        wanted = [b for b in full if b >> 6 == 3][:1] if pixel & 1 else []
+        if full != wanted or len(full) != (pixel & 1):
+            sys.exit(f"saturation: pixel {pixel} reaches the limit in bins {full}")
+    rng.shuffle(echoes)
+    lanes = start(40)
+    add_frame(lanes, 41, [(SATURATION_GROUP, split(rng, echoes))])
+    return lanes, settings
+
+
 def case_sparse():
     rng      = random.Random(1004)
     settings = Settings()
@@ -495,6 +542,7 @@ def all_cases():
     yield "frames",        *case_frames()
     yield "targets",       *case_targets()
     yield "high_floor",    *case_high_floor()
+    yield "saturation",    *case_saturation()
     yield "sparse",        *case_sparse()
     yield "idle_order",    *case_idle_order()
     yield "drops",         *case_drops()

@@ -897,6 +897,7 @@ module rar_tb;
     power_up();
     run_case("targets", 60000);
     run_case("high_floor", 30000);
+    run_case("saturation", 30000);
   endtask
 
   task automatic run_protocol();
