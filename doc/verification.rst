@@ -140,6 +140,12 @@ The cases are listed below. Settings are the defaults unless stated.
                                      ``THRESHOLD`` 703. Slots 0 and 1 of every partition      at high settings
                                      hold a target one under ``FLOOR`` on each train and one
                                      a count under ``THRESHOLD``, so no pixel has a range.
+   ``saturation``    1,634 1,560     Group 90 with intervals 3,841, 3,937 and 4,033. Slots 1  saturated flag from quadrant 3
+                                     and 3 of every partition hold 128 echoes of one train at alone, quadrant 3 candidates
+                                     each of two times 63 fine units apart. Their fourth      handed from one pair to the
+                                     candidates meet in one bin of quadrant 3 (count 255),    next
+                                     and the others split into two bins (128 each). Slot 0
+                                     has peaks at 200 and 230, slot 2 one at 193.
    ``sparse``        1,417 260       Lane 1 has echoes in group 20 only and then the          closing on markers (C1)
                                      end-of-group markers of 21 and 22. Lane 0 has echoes in
                                      groups 20 to 22.
@@ -296,7 +302,8 @@ directed runs take both lanes in every cycle with ``result_ready`` high.
    ``workload58``     ``workload58``            the same, with ``FIGURE echo_rate_58_milli``, which also fails
                                                 below 1,600
    ``targets``        ``targets``,              results word for word
-                      ``high_floor``
+                      ``high_floor``,
+                      ``saturation``
    ``frames``         ``frames``                results word for word
    ``protocol``       ``sparse``,               results word for word, the second case from the idle state
                       ``idle_order``
@@ -424,3 +431,68 @@ design without the fix.
 
 R9 and R11 are layout checks. The assertion of R10 on ``A_BIST_EN`` sits in
 the RTL, since the testbench does not look inside the design.
+
+2.6 Surviving mutants
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of each level draws its own mutants, numbered per level.
+The mutants that no run catches are listed below with the reason. None of
+them can be caught by a check at the ports against the interface
+specification.
+
+.. table:: Surviving mutants
+
+   ========= ====== ===================================== ==========================================================
+   Level     Mutant Change                                Reason
+   ========= ====== ===================================== ==========================================================
+   rar_top   108    ``functional_idle`` of ``u_part1``    The banks' ``pending`` flags are registered copies of their
+                    ignores ``increment_pending``         write stage, so they stay set for one cycle after the last
+                                                          clear write of a readout, when nothing is in flight. This
+                                                          is the only cycle in which they alone hold the partition
+                                                          out of idle, once after every readout that leaves it idle
+                                                          (seen in every run). A start that reaches the core there
+                                                          is taken one cycle earlier than by the design. The
+                                                          partition is idle by section 8 of the specification in
+                                                          that cycle, and the cycle in which a start reaches the
+                                                          core is not specified. A start while an increment is
+                                                          really in flight always finds a half open or waiting for
+                                                          its readout, and its refusal is checked by ``bist``.
+   rar_part  12     ``sram_address[6]`` of bank 1         Every functional access, the clear sweep included, uses
+                    inverted at ``A_ADDR`` only           ``A_ADDR``, so the words of ``slot[1]`` 0 and 1 are swapped
+                                                          in the same way at every access and the halves never mix.
+                                                          March C- uses ``A_BIST_ADDR`` alone, writes every word
+                                                          before it reads it and is followed by the clear sweep, so
+                                                          no word written through one port is read through the
+                                                          other.
+   rar_part  13     ``out_valid`` of the ring node has    The register then loads ``byte_valid``, which is held at
+                    no reset                              zero, at the first ``ring_clk`` edge of the reset. Its only
+                                                          load, the next node's input register or the top's pin
+                                                          register, is reset by the same pin at the same time, and a
+                                                          ring reset lasts at least two edges (section 3 of the
+                                                          specification).
+   rar_part  23     ``word_taken && select_slot`` stuck   A pair that is handed off while the previous pair's second
+                    at 0 in ``select_start`` of           word waits at the output starts its selection one cycle
+                    ``rar_peak``                          later, after that word is taken. The results are the same
+                                                          and leave one cycle later. The specification sets no cycle
+                                                          for results, and one cycle per pair does not move the rate
+                                                          figures.
+   rar_part  27     ``base_qualify[2]`` inverted on its   The register is loaded at word 1 of a pair and used only
+                    hold path                             when the pair closes. A readout issues its steps at a
+                                                          fixed cadence, so the register holds for an even number of
+                                                          cycles in between and the inverted hold path returns it to
+                                                          the loaded value in every readout.
+   rar_part  94     ``write_next`` stuck at 0 in          ``A_REN`` is raised with every write as well, so the read
+                    ``sram_read`` of bank 1               register also loads in the cycle after a write. Every
+                                                          increment and every BIST compare has used the register
+                                                          before that load, and the write itself is unchanged in the
+                                                          SRAM model.
+   rar_part  99     ``element[1]`` inverted on the hold   The inverted input holds ``element`` in the states outside
+                    input of the BIST state case          the March elements. ``element`` is decoded only in
+                                                          ``MARCH`` and is set to zero on entry to it, so its value
+                                                          elsewhere reaches no output.
+   ========= ====== ===================================== ==========================================================
+
+The saturation case catches two mutants that survived before it: the
+saturated flag of quadrant 3 in one word slot (``slice_full`` of bank 3),
+and the quadrant 3 candidates of slot 0 loaded in every cycle but the
+hand-off, which then take the next pair's first insertion.
