@@ -123,10 +123,15 @@ check-scan-bad:
 # Flat timing
 # ----------------------------------------------------------------------------
 
+# Flat timing reads the standard cells' Liberty that the flow and sign-off
+# read. The kit's own copy is a later revision, and its gates are 3 to 6%
+# slower at the slow corner.
+flat_stdcell_lib = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
+
 # flat_timing MODE CORNER SDC REPORTS: one session
 define flat_timing
 env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
-  FLAT_LIBERTY="$(call stdcell_lib,$(2)) $(call sram_lib,$(2))" \
+  FLAT_LIBERTY="$(call flat_stdcell_lib,$(2)) $(call sram_lib,$(2))" \
   FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef FLAT_PART_SPEF=$(PART_SIGNOFF)/parasitics/$(2).spef \
   $(CHECK_STA) scripts/flat_timing.tcl

@@ -45,10 +45,14 @@ if {[llength $partitions] != 4} {
 }
 
 # Parasitics, the partition's once for each copy
-read_spef $::env(FLAT_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $::env(FLAT_PART_SPEF)
+proc read_parasitics {} {
+  global partitions
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(FLAT_PART_SPEF)
+  }
 }
+read_parasitics
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -73,6 +77,12 @@ foreach command $held {
   rename ::$command {}
   rename ::flat_held_$command ::$command
 }
+
+# Parasitics again
+# The port budgets ask for arrivals before set_load is read, and the timer
+# keeps each net's reduced model from then on, so the output ports' loads
+# count only once the parasitics are read again.
+read_parasitics
 
 # ----------------------------------------------------------------------------
 # Annotation
