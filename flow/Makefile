@@ -235,6 +235,26 @@ $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)
 	$(call eco_round,$(TOP),eco1,eco,timing)
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
+# Partition boundary
+# The loads that the routed top presents at the partition's pins, measured
+# at each corner in a session of its own, on a top database of a given run
+# (BOUNDARY_DB) and the partition's views, and written to the partition's
+# constraints. The partition's next run then sees the top's slews.
+BOUNDARY_DB   ?= $(TOP_ECO_DB)
+BOUNDARY_WORK ?= $(BUILD)/rar_top/boundary
+BOUNDARY_SDC  ?= $(ROOT)/constraints/rar_part/boundary.sdc
+BOUNDARY_LIB   = $(KIT)/lib/sg13g2_stdcell_$(1).lib $(BUILD)/views/$(SRAM)_$(subst m40C,m55C,$(1)).lib \
+                 $(TOP_BLOCK)/rar_part_$(firstword $(subst _, ,$(1))).lib
+BOUNDARY       = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/scripts/part_boundary.tcl
+
+.PHONY: part-boundary
+part-boundary: | views
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C, \
+	  cd $(ROOT) && BOUNDARY_CORNER=$(firstword $(subst _, ,$(corner))) BOUNDARY_DB=$(BOUNDARY_DB) \
+	    BOUNDARY_WORK=$(BOUNDARY_WORK) BOUNDARY_LIBERTY="$(call BOUNDARY_LIB,$(corner))" \
+	    BOUNDARY_TOP_SDC=constraints/rar_top/flow.sdc RCX_RULES=$(KIT)/rcx_patterns.rules $(BOUNDARY) &&) true
+	cd $(ROOT) && BOUNDARY_WORK=$(BOUNDARY_WORK) BOUNDARY_SDC=$(BOUNDARY_SDC) $(BOUNDARY)
+
 # Early drop estimate
 # The placed top with the partitions' currents spread over their pin straps,
 # taken from a placed partition database.
