@@ -12,6 +12,14 @@ if {![info exists ::partition_view]} {
 }
 set_load 0.010 [all_outputs]
 
+# Boundary at the top
+# The loads that the routed top presents at each pin, so that the partition
+# sees the clock and input slews that the top delivers. The views leave them
+# out, since their models take load and slew as table indices.
+if {![info exists ::partition_view]} {
+  source constraints/rar_part/boundary.sdc
+}
+
 # SRAM read data
 # The kit's Liberty gives A_DOUT a limit of 6.4e-14 pF, a unit slip for 64 fF,
 # so the limit is set here.
