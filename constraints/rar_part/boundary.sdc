@@ -6,12 +6,15 @@
 # flow/rar_top/results/ihp-sg13g2/rar_top/eco/6_final.odb
 # with the partition's views, over 4 copies. Not to be edited by hand.
 #
-# An output gets the capacitance that the top's net adds outside it. An input
-# gets the load at which its driving cell, sg13g2_buf_4, delivers the slew that
-# the top delivers, because a driving cell overrides set_input_transition. The
-# largest of the copies is taken for -max and the smallest for -min. A sign-off
-# session takes its own corner, and the flow takes the slow corner for -max and
-# the fast one for -min.
+# An output gets the capacitance that the top's net adds outside it. A clock
+# input gets the load at which its driving cell, sg13g2_buf_4, delivers the
+# slew that the top delivers, because a driving cell overrides
+# set_input_transition. Data inputs keep the budget's driving cell alone:
+# their slews are listed, but as a load they would also charge the top's
+# driver delay to the partition, which the top's half of the period holds.
+# The largest of the copies is taken for -max and the smallest for -min. A
+# sign-off session takes its own corner, and the flow takes the slow corner
+# for -max and the fast one for -min.
 
 set boundary_corner {slow fast}
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) in {slow typ fast}} {
@@ -79,41 +82,8 @@ lassign $boundary_corner boundary_late boundary_early
 # Loads in pF by corner, each -max then -min
 #   pin                       slow               typ                fast
 set boundary_loads {
-  clk                input  {0.0000 0.0000}    {0.0439 0.0207}    {0.1255 0.1045}   
-  {echo_data[0]}     input  {0.6301 0.1242}    {0.5672 0.1074}    {0.5079 0.1050}   
-  {echo_data[1]}     input  {0.6236 0.1073}    {0.5611 0.0929}    {0.5014 0.0911}   
-  {echo_data[2]}     input  {0.7071 0.1207}    {0.6372 0.1051}    {0.5717 0.1016}   
-  {echo_data[3]}     input  {0.5411 0.1222}    {0.4886 0.1060}    {0.4380 0.1035}   
-  {echo_data[4]}     input  {0.5066 0.1148}    {0.4567 0.0990}    {0.4095 0.0970}   
-  {echo_data[5]}     input  {0.5034 0.1337}    {0.4532 0.1140}    {0.4056 0.1115}   
-  {echo_data[6]}     input  {0.7226 0.1214}    {0.6516 0.1042}    {0.5837 0.1028}   
-  {echo_data[7]}     input  {0.5205 0.1846}    {0.4713 0.1563}    {0.4249 0.1515}   
-  {echo_data[8]}     input  {0.6920 0.1080}    {0.6234 0.0934}    {0.5574 0.0916}   
-  {echo_data[9]}     input  {0.4943 0.1337}    {0.4472 0.1141}    {0.4034 0.1116}   
-  {echo_data[10]}    input  {0.6210 0.1235}    {0.5591 0.1074}    {0.5008 0.1051}   
-  {echo_data[11]}    input  {0.4489 0.1010}    {0.4048 0.0877}    {0.3632 0.0855}   
-  {echo_data[12]}    input  {0.5405 0.0940}    {0.4870 0.0817}    {0.4358 0.0803}   
-  {echo_data[13]}    input  {0.5824 0.1134}    {0.5256 0.0981}    {0.4713 0.0959}   
-  {echo_data[14]}    input  {0.4595 0.1361}    {0.4149 0.1176}    {0.3723 0.1150}   
-  {echo_data[15]}    input  {0.5224 0.1107}    {0.4723 0.0958}    {0.4242 0.0932}   
-  {echo_data[16]}    input  {0.5315 0.0000}    {0.4779 0.0000}    {0.4265 0.0000}   
-  {echo_data[17]}    input  {0.4528 0.0000}    {0.4082 0.0000}    {0.3654 0.0000}   
-  {echo_data[18]}    input  {0.6574 0.1181}    {0.5921 0.1020}    {0.5305 0.0997}   
-  {echo_data[19]}    input  {0.4946 0.0799}    {0.4465 0.0698}    {0.4017 0.0718}   
-  {echo_data[20]}    input  {0.4358 0.1058}    {0.3937 0.0921}    {0.3536 0.0894}   
-  {echo_data[21]}    input  {0.5001 0.0833}    {0.4506 0.0724}    {0.4037 0.0714}   
-  {echo_data[22]}    input  {0.7059 0.1083}    {0.6358 0.0942}    {0.5685 0.0914}   
-  {echo_data[23]}    input  {0.5120 0.1385}    {0.4614 0.1183}    {0.4134 0.1153}   
-  {echo_data[24]}    input  {0.4540 0.1254}    {0.4096 0.1089}    {0.3678 0.1066}   
-  {echo_data[25]}    input  {0.4667 0.1166}    {0.4216 0.1008}    {0.3788 0.0987}   
-  {echo_data[26]}    input  {0.5235 0.0951}    {0.4721 0.0824}    {0.4243 0.0808}   
-  {echo_data[27]}    input  {0.6571 0.1109}    {0.5915 0.0958}    {0.5297 0.0940}   
-  {echo_data[28]}    input  {0.5198 0.0920}    {0.4685 0.0801}    {0.4203 0.0791}   
-  {echo_data[29]}    input  {0.5248 0.1349}    {0.4741 0.1151}    {0.4271 0.1124}   
-  {echo_data[30]}    input  {0.6235 0.1209}    {0.5611 0.1052}    {0.5007 0.1028}   
-  {echo_data[31]}    input  {0.5013 0.0863}    {0.4534 0.0751}    {0.4044 0.0738}   
+  clk                clock  {0.0000 0.0000}    {0.0439 0.0207}    {0.1255 0.1045}   
   echo_ready         output {0.1691 0.0265}    {0.1520 0.0260}    {0.1349 0.0257}   
-  echo_valid         input  {0.5363 0.1384}    {0.4904 0.1242}    {0.4546 0.1262}   
   {result_data[0]}   output {0.0663 0.0183}    {0.0597 0.0169}    {0.0532 0.0156}   
   {result_data[1]}   output {0.0583 0.0159}    {0.0526 0.0148}    {0.0469 0.0137}   
   {result_data[2]}   output {0.0559 0.0263}    {0.0504 0.0240}    {0.0450 0.0217}   
@@ -178,18 +148,8 @@ set boundary_loads {
   {result_data[61]}  output {0.2353 0.0136}    {0.2107 0.0126}    {0.1861 0.0116}   
   {result_data[62]}  output {0.0819 0.0116}    {0.0738 0.0108}    {0.0657 0.0101}   
   {result_data[63]}  output {0.0859 0.0127}    {0.0773 0.0118}    {0.0688 0.0109}   
-  result_ready       input  {0.7611 0.0969}    {0.7175 0.0900}    {0.7007 0.0954}   
   result_valid       output {0.1660 0.0710}    {0.1487 0.0639}    {0.1315 0.0569}   
-  ring_clk           input  {0.0315 0.0102}    {0.0534 0.0299}    {0.0871 0.0605}   
-  {ring_in_data[0]}  input  {1.1387 0.5511}    {1.0274 0.4670}    {0.9249 0.4452}   
-  {ring_in_data[1]}  input  {0.8005 0.5608}    {0.7196 0.4783}    {0.6460 0.4610}   
-  {ring_in_data[2]}  input  {1.0321 0.5554}    {0.9281 0.4728}    {0.8318 0.4536}   
-  {ring_in_data[3]}  input  {0.8479 0.4400}    {0.7645 0.3701}    {0.6906 0.3512}   
-  {ring_in_data[4]}  input  {0.8043 0.3971}    {0.7272 0.3346}    {0.6601 0.3178}   
-  {ring_in_data[5]}  input  {0.8992 0.5924}    {0.8095 0.5049}    {0.7238 0.4848}   
-  {ring_in_data[6]}  input  {0.3692 0.2025}    {0.3395 0.1730}    {0.3204 0.1702}   
-  {ring_in_data[7]}  input  {0.8663 0.4811}    {0.7805 0.4101}    {0.7032 0.3958}   
-  ring_in_valid      input  {0.7889 0.3922}    {0.7063 0.3299}    {0.6307 0.3140}   
+  ring_clk           clock  {0.0315 0.0102}    {0.0534 0.0299}    {0.0871 0.0605}   
   {ring_out_data[0]} output {0.2716 0.0796}    {0.2430 0.0716}    {0.2144 0.0637}   
   {ring_out_data[1]} output {0.1128 0.0645}    {0.1011 0.0581}    {0.0894 0.0518}   
   {ring_out_data[2]} output {0.1274 0.0655}    {0.1142 0.0590}    {0.1011 0.0526}   
@@ -199,15 +159,6 @@ set boundary_loads {
   {ring_out_data[6]} output {0.1302 0.0679}    {0.1167 0.0612}    {0.1032 0.0545}   
   {ring_out_data[7]} output {0.1183 0.0682}    {0.1061 0.0614}    {0.0939 0.0547}   
   ring_out_valid     output {0.1209 0.0657}    {0.1084 0.0592}    {0.0960 0.0527}   
-  ring_rst_n         input  {0.1029 0.0623}    {0.1182 0.0533}    {0.1304 0.0511}   
-  rst_n              input  {0.6586 0.3256}    {0.5958 0.3452}    {0.5364 0.4168}   
-  scan_en            input  {0.5868 0.1207}    {0.5336 0.1338}    {0.4832 0.1821}   
-  {scan_in[0]}       input  {0.1178 0.0267}    {0.1392 0.0304}    {0.1604 0.0385}   
-  {scan_in[1]}       input  {0.1130 0.0460}    {0.1302 0.0470}    {0.1523 0.0541}   
-  {scan_in[2]}       input  {0.1222 0.0927}    {0.1285 0.0832}    {0.1489 0.0914}   
-  {scan_in[3]}       input  {0.2404 0.0738}    {0.2179 0.0761}    {0.1963 0.0782}   
-  {scan_in[4]}       input  {0.0708 0.0298}    {0.0797 0.0320}    {0.0970 0.0419}   
-  scan_mode          input  {0.6457 0.4264}    {0.5816 0.3801}    {0.5208 0.3895}   
   {scan_out[0]}      output {0.0290 0.0100}    {0.0264 0.0100}    {0.0238 0.0100}   
   {scan_out[1]}      output {0.0284 0.0102}    {0.0258 0.0100}    {0.0233 0.0100}   
   {scan_out[2]}      output {0.0312 0.0119}    {0.0283 0.0111}    {0.0255 0.0103}   
