@@ -30,7 +30,10 @@ PART_SIGNOFF      ?= build/signoff/rar_part
 TOP_SIGNOFF       ?= build/signoff/rar_top
 
 # Liberty of a corner: the kit's SRAM views stop at -55 C
-stdcell_lib   = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+# The standard cells' Liberty is the platform's, which the flow and sign-off
+# read. The kit's own copy is a later revision whose gates are 3 to 6%
+# slower at the slow corner.
+stdcell_lib   = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
 sram_lib      = $(CHECK_KIT)/sg13g2_sram/lib/$(CHECK_SRAM)_$(subst m40C,m55C,$(1)).lib
 partition_lib = $(CHECK_PART_VIEWS)/rar_part_$(firstword $(subst _, ,$(1))).lib
 
@@ -123,15 +126,10 @@ check-scan-bad:
 # Flat timing
 # ----------------------------------------------------------------------------
 
-# Flat timing reads the standard cells' Liberty that the flow and sign-off
-# read. The kit's own copy is a later revision, and its gates are 3 to 6%
-# slower at the slow corner.
-flat_stdcell_lib = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib
-
 # flat_timing MODE CORNER SDC REPORTS: one session
 define flat_timing
 env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
-  FLAT_LIBERTY="$(call flat_stdcell_lib,$(2)) $(call sram_lib,$(2))" \
+  FLAT_LIBERTY="$(call stdcell_lib,$(2)) $(call sram_lib,$(2))" \
   FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef FLAT_PART_SPEF=$(PART_SIGNOFF)/parasitics/$(2).spef \
   $(CHECK_STA) scripts/flat_timing.tcl
