@@ -123,7 +123,8 @@ VIEW_CORNERS = slow typ fast
 .PHONY: part-views
 part-views: $(PART_VIEWS)/6_final.gds
 
-$(PART_VIEWS)/6_final.gds: $(PART_ECO_DB) $(PART_FILLED) $(ROOT)/flow/scripts/part_views.tcl $(ROOT)/constraints/rar_part/views.sdc
+$(PART_VIEWS)/6_final.gds: $(PART_ECO_DB) $(PART_FILLED) $(ROOT)/flow/scripts/part_views.tcl $(ROOT)/flow/scripts/part_antennas.tcl \
+                             $(ROOT)/constraints/rar_part/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/part_views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \

@@ -36,5 +36,6 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIG
 
 # Layout and netlist
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+source $::env(FLOW_SCRIPTS)/part_antennas.tcl
 write_verilog -remove_cells [find_physical_only_masters] $views/$::env(DESIGN_NAME).v
 utl::info FLW 995 "views of corner $corner written to $views"

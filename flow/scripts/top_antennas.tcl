@@ -2,10 +2,11 @@
 # top_antennas.tcl : antenna diodes at the partitions' signal pins
 # ============================================================================
 
-# The partition's abstract has no antenna values, so check_antennas cannot see
-# a gate behind a partition input, nor the partition's driver behind a net it
-# feeds. Each partition input therefore gets an sg13g2_antennanp beside its
-# pin, and each gate that a partition output drives gets one beside it.
+# Each partition input gets an sg13g2_antennanp beside its pin, and each gate
+# that a partition output drives gets one beside it. The partition's LEF
+# gives its pins the gate and diffusion areas behind them, which
+# repair_antennas reads as well, but legalization can move such a diode off
+# the pin's own metal.
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set row    [ord::microns_to_dbu 3.78]
