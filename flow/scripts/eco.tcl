@@ -230,12 +230,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 992 "$cleared decap cells cleared beside [llength $changed] new or resized cells"
 
-set locked {}
+# The partitions come from the flow LOCKED and are never freed. A partition
+# placed MX and left PLACED fails the legalizer's padding check (DPL-0011),
+# though nothing lies near it.
+set locked [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $name
+    dict set locked $name 1
   }
 }
 # Where logic alone fills the rows, the new cells find no room with their
@@ -265,7 +268,7 @@ foreach {reach_um clear_um} {20.0 0.0 60.0 20.0} {
         incr cleared
         break
       }
-      if {[$inst getPlacementStatus] eq "LOCKED" && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
+      if {[dict exists $locked [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
             && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
         $inst setPlacementStatus PLACED
         incr freed
@@ -278,7 +281,7 @@ foreach {reach_um clear_um} {20.0 0.0 60.0 20.0} {
 if {!$placed} {
   detailed_placement
 }
-foreach name $locked {
+foreach name [dict keys $locked] {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
