@@ -317,13 +317,7 @@ for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# After the freed cells are placed again, the legalizer's own check can
-# report a partition's padding (DPL-0011) where no cells overlap, so its
-# result is logged and sign-off's placement check judges the layout.
-if {[catch {check_placement -verbose} message]} {
-  utl::warn FLW 989 "check_placement: $message"
-}
+check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $base/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
