@@ -76,6 +76,23 @@ proc block_antennas {block areas} {
 # would see a bare pin. The sums are written ahead of each signal pin's
 # first port.
 proc annotate_lef {source target pins} {
+  # An abstract that carries antenna areas already is copied as it is
+  set input [open $source]
+  set text [read $input]
+  close $input
+  if {[regexp {ANTENNA(GATE|DIFF)AREA} $text]} {
+    file copy -force $source $target
+    set annotated [dict create]
+    set pin ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {ANTENNA(GATE|DIFF)AREA} $line]} {
+        dict set annotated $pin 1
+      }
+    }
+    return [dict size $annotated]
+  }
+
   set input [open $source]
   set output [open $target w]
   set pin ""
