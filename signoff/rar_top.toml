@@ -97,6 +97,7 @@ name = "rar_part"
 lef  = "$partition/rar_part.lef"
 gds  = "$partition/6_final.gds"
 lib  = { slow = "$partition/rar_part_slow.lib", typical = "$partition/rar_part_typ.lib", fast = "$partition/rar_part_fast.lib" }
+report = "build/signoff/rar_part/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
