@@ -127,3 +127,52 @@ carries each fix.
    | never written          | that value while readback shows the      |          | held until the handshake has ended, also |                        |
    |                        | default.                                 |          | across a ring reset.                     |                        |
    +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+3 Closure
+---------
+
+Closing the layout of the frozen RTL found the cases below. Each changed the
+design or its flow, and D1 changed the RTL after its freeze.
+
+.. table:: Faults found in closure
+
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | Case                   | Failing case                             | Severity | Fix                                      | Covered by             |
+   +========================+==========================================+==========+==========================================+========================+
+   | D1 The top's group     | Run release-4 read -0.129 ns at the slow | serious  | The group compares are split into 5-bit  | all bench runs at both |
+   | tracker misses setup   | corner from head_valid[0] through 27     |          | slices, each word carries its group plus | levels, the top's      |
+   |                        | logic levels of the tracker to           |          | one, and each FIFO works out its count   | setup in run release-5 |
+   |                        | frame_number[13].                        |          | for zero, one and two writes ahead. A    |                        |
+   |                        |                                          |          | close no longer costs a settling cycle.  |                        |
+   |                        |                                          |          | The worst path of the module alone fell  |                        |
+   |                        |                                          |          | to 13 levels.                            |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | D2 The partition is    | The top drives each pair of partition    | minor    | The partition's constraints read the     | flat timing in run     |
+   | timed with a clock     | clock pins from one buffer, at 0.20 ns   |          | loads that the routed top presents at    | release-5              |
+   | sharper than the top   | (fast) to 0.34 ns (slow), where the      |          | its clock pins and outputs               |                        |
+   | delivers               | partition assumed 0.124 ns. Inside       |          | (boundary.sdc, generated from the top's  |                        |
+   |                        | u_part0 flat timing read hold 9 ps below |          | database).                               |                        |
+   |                        | the partition's own.                     |          |                                          |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | D3 The ECO frees the   | The ECO's fallback legalization freed    | minor    | The fallback frees only the cells that   | the top's placement    |
+   | partitions             | every LOCKED cell near a new one, the    |          | the ECO locked itself.                   | check in run release-5 |
+   |                        | partitions too. u_part2, placed MX and   |          |                                          |                        |
+   |                        | left PLACED, then failed the legalizer's |          |                                          |                        |
+   |                        | padding check.                           |          |                                          |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | D4 The ECO clears      | The ECO cleared decap beside new cells,  | minor    | After its last legalization each ECO     | the decap target in    |
+   | decap below the target | leaving 48.8% of the partition's free    |          | round fills the free sites with decap up | run release-5          |
+   |                        | sites and 46.5% of the top's in run      |          | to the level's share again, before its   |                        |
+   |                        | release-4.                               |          | detailed routing. The top's share is     |                        |
+   |                        |                                          |          | 55%.                                     |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | D5 The SRAM layout is  | The top's GDS took the SRAM cell from    | minor    | The top merges the SRAM cell from the    | the top's DRC and LVS  |
+   | merged twice into the  | the kit and from the partition's GDS, so |          | partition's GDS alone.                   | in run release-5       |
+   | top                    | 126 of its 133 cells held every shape    |          |                                          |                        |
+   |                        | twice.                                   |          |                                          |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+   | D6 Every tied pin has  | The flow's tie repair gave each tied pin | minor    | After global placement the ties within a | equivalence and the    |
+   | its own tie cell       | a cell of its own, 2,370 at the top and  |          | 30 um bin share one cell, up to eight    | cell table in run      |
+   |                        | 648 in the partition, mostly on the      |          | pins each.                               | release-5              |
+   |                        | reset pins of flops without a reset.     |          |                                          |                        |
+   +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+

@@ -68,10 +68,11 @@ stand in `signoff/pending` (`runs/release-4.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `fe56dc4`. Run `release-4` built both levels
-from it, and sign-off's equivalence and RTL checks pass on both final
-netlists. The outlines that the 56% starting utilization gives are in the
-table above.
+The RTL was frozen at commit `fe56dc4` and changed once after it, at
+`1c8349d`, for the top's setup miss of run `release-4` (-0.129 ns through
+27 logic levels of the echo steering's group tracker). The tracker was
+made shallower and a close no longer costs a settling cycle, with every
+port's behaviour within `doc/interface.rst`. The RTL is frozen at `1c8349d`.
 
 ## Layout of the repository
 
@@ -123,10 +124,15 @@ second sizes cells and adds hold buffers on a new extraction. It then runs
 `signoff/rar_top.toml`, and runs the project's own checks: four-state
 simulation, scan shift simulation of every chain in the final netlists,
 flat timing across the hierarchy in every mode and corner, and the targets
-that `signoff` does not measure. Each verdict goes to
-`build/signoff/summary.txt`. Stages are redone only when their inputs are
-newer. From an empty `build/` it takes about three and a half hours at
-eight threads.
+that `signoff` does not measure. It ends with the cell table of both levels
+(`make cell-table`), the hand-off views (`make handoff`) and the top's drop
+maps (`make ir-map`). Each verdict goes to `build/signoff/summary.txt`.
+
+Tracked files first take back the dates of their last recorded content
+(`scripts/stage_inputs.py`, record in `build/input_dates.json`), so a fresh
+checkout on a recovered `build/` redoes only the stages whose inputs changed
+in content. Note that the flow's own stages follow the RTL, constraints and
+libraries, not the hook scripts.
 
 ## Hand-off views
 
