@@ -14,7 +14,8 @@
 # driver delay to the partition, which the top's half of the period holds.
 # The largest of the copies is taken for -max and the smallest for -min. A
 # sign-off session takes its own corner, and the flow takes the slow corner
-# for -max and the fast one for -min.
+# for -max and the fast one for -min. A clock pin takes the largest load of
+# those corners for both.
 
 set boundary_corner {slow fast}
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) in {slow typ fast}} {
@@ -169,6 +170,16 @@ set boundary_loads {
 # Pins of every copy
 foreach {boundary_port boundary_kind slow typ fast} $boundary_loads {
   set boundary_row [dict create slow $slow typ $typ fast $fast]
-  set_load -pin_load -max [lindex [dict get $boundary_row $boundary_late] 0] [get_ports $boundary_port]
-  set_load -pin_load -min [lindex [dict get $boundary_row $boundary_early] 1] [get_ports $boundary_port]
+  set boundary_max [lindex [dict get $boundary_row $boundary_late] 0]
+  set boundary_min [lindex [dict get $boundary_row $boundary_early] 1]
+
+  # A clock pin takes one load for both edges, the largest of its corners,
+  # because launch and capture part at the pin, where no reconvergence
+  # credit returns a -min and -max spread.
+  if {$boundary_kind eq "clock"} {
+    set boundary_max [expr {max($boundary_max, [lindex [dict get $boundary_row $boundary_early] 0])}]
+    set boundary_min $boundary_max
+  }
+  set_load -pin_load -max $boundary_max [get_ports $boundary_port]
+  set_load -pin_load -min $boundary_min [get_ports $boundary_port]
 }
