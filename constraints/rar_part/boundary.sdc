@@ -14,12 +14,15 @@
 # driver delay to the partition, which the top's half of the period holds.
 # The largest of the copies is taken for -max and the smallest for -min. A
 # sign-off session takes its own corner, and the flow takes the slow corner
-# for -max and the fast one for -min. A clock pin takes the largest load of
-# those corners for both.
+# for -max and the fast one for -min. The ECO sets ::boundary_repair_corner
+# to repair setup and hold each at its own corner. In a session of one
+# corner a clock pin takes that corner's largest load for both edges.
 
 set boundary_corner {slow fast}
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) in {slow typ fast}} {
   set boundary_corner [list $::env(SIGNOFF_ROLE) $::env(SIGNOFF_ROLE)]
+} elseif {[info exists ::boundary_repair_corner]} {
+  set boundary_corner [list $::boundary_repair_corner $::boundary_repair_corner]
 }
 lassign $boundary_corner boundary_late boundary_early
 
@@ -173,11 +176,10 @@ foreach {boundary_port boundary_kind slow typ fast} $boundary_loads {
   set boundary_max [lindex [dict get $boundary_row $boundary_late] 0]
   set boundary_min [lindex [dict get $boundary_row $boundary_early] 1]
 
-  # A clock pin takes one load for both edges, the largest of its corners,
+  # In a session of one corner a clock pin takes one load for both edges,
   # because launch and capture part at the pin, where no reconvergence
   # credit returns a -min and -max spread.
-  if {$boundary_kind eq "clock"} {
-    set boundary_max [expr {max($boundary_max, [lindex [dict get $boundary_row $boundary_early] 0])}]
+  if {$boundary_kind eq "clock" && $boundary_late eq $boundary_early} {
     set boundary_min $boundary_max
   }
   set_load -pin_load -max $boundary_max [get_ports $boundary_port]

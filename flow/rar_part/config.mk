@@ -18,6 +18,7 @@ ifeq ($(strip $(PART_RTL)),)
 endif
 export SDC_FILE       = $(PROJECT_ROOT)/constraints/rar_part/flow.sdc
 export RAR_SDC        = $(SDC_FILE)
+export RAR_BOUNDARY   = $(PROJECT_ROOT)/constraints/rar_part/boundary.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -14,17 +14,32 @@ set base [file join [file dirname $::env(RESULTS_DIR)] $::env(ECO_FROM)]
 read_db $base/5_route.odb
 set block [ord::get_db_block]
 
-# Constraints
+# Constraints and parasitics
 # Port budgets follow the built tree, and scan_en is left free, so that the
-# shift paths are repaired together with the functional ones.
+# shift paths are repaired together with the functional ones. The
+# parasitics are read before the constraints, so that the budgets' mean
+# arrivals count them, and again after, so that the port loads count.
 set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+proc read_parasitics {} {
+  read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
+}
+read_parasitics
 read_sdc $::env(RAR_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_parasitics
 
-# Parasitics from the extraction session
-read_spef -corner slow $::env(RESULTS_DIR)/5_eco_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_eco_fast.spef
+# Boundary loads of a repair corner
+# A partition's boundary loads differ by corner, and a session holds one
+# set of loads for both corners, so setup is repaired with the slow
+# corner's loads and hold with the fast corner's.
+proc repair_corner {corner} {
+  if {![info exists ::env(RAR_BOUNDARY)]} return
+  set ::boundary_repair_corner $corner
+  source $::env(RAR_BOUNDARY)
+  read_parasitics
+}
 
 # Cells before the repair
 set before {}
@@ -137,6 +152,7 @@ if {$::env(ECO_STEP) eq "design"} {
     }
   }
 } else {
+  repair_corner slow
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 
@@ -199,6 +215,7 @@ if {$::env(ECO_STEP) eq "design"} {
 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
+  repair_corner fast
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
