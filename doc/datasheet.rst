@@ -322,8 +322,9 @@ registers), and the procedure is in the integration notes.
 11.1 Partition
 ~~~~~~~~~~~~~~
 
-The partition is a rectangle of about 925 um by 1,005 um (aspect 1.09), taller
-than wide. The regions are listed below.
+The partition is a rectangle of 1004.64 um by 1065.96 um (aspect 1.06),
+taller than wide, with a core of 984.48 um by 1043.28 um at a starting
+utilization of 55.82%. The regions are listed below.
 
 .. table:: Regions of the partition
 
@@ -335,7 +336,7 @@ than wide. The regions are listed below.
    bank channels    below SRAM0, SRAM1 and SRAM2   merge queue, bank datapath, coincidence slice and
                                                    SRAM input delay cells of that bank
    side corridors   west and east of the stack,    nets between the channels and the main band,
-                    about 60 um each               buffers
+                    100 um each                    buffers
    main band        below the stack                echo input, unfolder, readout, coincidence, peak
                                                    picker, result output, ring node, MBIST, bank 3
                                                    datapath at its top
@@ -344,8 +345,9 @@ than wide. The regions are listed below.
    ================ ============================== ==================================================
 
 The width follows from the stack. An SRAM is 784.48 um wide, and two side
-corridors of about 60 um, which include the SRAM halos, and a narrow margin
-bring the partition to about 925 um. The four SRAMs stack to 475 um, and the
+corridors, which include the SRAM halos, and a narrow margin bring the
+partition to its width. The corridors were planned at about 60 um, where
+global routing overflowed, and are 100 um. The four SRAMs stack to 475 um, and the
 rest of the height holds the bank channels and the main band. The outline of
 0.930 mm\ :sup:`2` loses 0.373 mm\ :sup:`2` to the SRAMs, so at 56% it takes
 at most about 0.31 mm\ :sup:`2` of standard cells before the halos and the
@@ -361,9 +363,9 @@ sits in its channel next to the ``A_DOUT`` pins (section 14).
 11.2 Top
 ~~~~~~~~
 
-The top is a rectangle of about 1,940 um by 2,260 um. The partitions stand in
-two rows around a horizontal spine of about 200 um that holds the top's own
-logic. The placement is listed below.
+The top is a rectangle of 2089.44 um by 2419.20 um (core 2049.12 um by
+2373.84 um). The partitions stand in two rows around a horizontal spine of
+241.92 um that holds the top's own logic. The placement is listed below.
 
 .. table:: Partitions in the top
 
@@ -376,10 +378,9 @@ logic. The placement is listed below.
    ``u_part3``  south-east   MX            up, to the spine
    ============ ============ ============= ======================
 
-Two partitions and a channel of at most 40 um give 1,890 um, and two rows and
-the spine give 2,210 um. A margin of 25 um on every side brings the die to
-1,940 um by 2,260 um. The channels between the partitions of a row are plain
-routing channels.
+Two partitions and a channel of 39.84 um give the width, and two rows and the
+spine give the height, with a margin of about 20 um on every side. The
+channels between the partitions of a row are plain routing channels.
 
 The echo lanes enter at the west end of the spine, and each partition's FIFO
 lies under that partition's echo pins with its own copy of the staged writes
