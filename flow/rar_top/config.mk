@@ -55,8 +55,8 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/top_taps.tcl
 
 # Outline around the partitions
 export TOP_CHANNEL         = 40
-export TOP_SPINE           = 200
-export TOP_UTILIZATION     = 60
+export TOP_SPINE           = 241.90
+export TOP_UTILIZATION     = 65
 export TOP_EDGE            = 20
 export MACRO_KEEPOUT       = 20
 export MACRO_PIN_KEEPOUT   = 20
