@@ -567,3 +567,41 @@ the sizing record of the run log.
 Depth 4 misses 1.6 echoes per cycle at 58 bins, so ``MERGE_DEPTH`` is 5, the
 nearest to 17,000 cells of the depths that sustain it. Its margin at 58 bins is
 small (1.602), while the spec intervals give 1.753.
+
+The placed cells of each level in run release-5 are listed by class below,
+from ``make cell-table`` on the final databases. Decap and fill cells are
+counted apart.
+
+.. table:: Placed cells by class, run release-5
+
+   ============================== ============ ============
+   Class                          Partition    Top
+   ============================== ============ ============
+   function, flip-flops           3,151        2,828
+   function, logic                13,740       13,821
+   scan chain buffers             10           30
+   clock tree                     811          564
+   SRAM hold padding              488          0
+   hold repair                    142          4
+   port buffers                   109          166
+   setup and electrical repair    2,156        3,213
+   spare cells and their ties     510          572
+   tie cells                      169          502
+   antenna diodes                 79           594
+   placed, without decap and fill 21,365       22,294
+   synthesized                    17,499       18,728
+   decap                          8,910        3,117
+   fill                           13,291       9,138
+   ============================== ============ ============
+
+Scan adds no cells of its own beyond the chain buffers, since every flop is
+replaced by its scan twin. The repair class includes the buffers for the
+fanout limit of eight on enables, resets and the test controls (606 of them
+in the partition's placement), and the buffers of the two ECO rounds. The
+top's antenna diodes stand beside the partitions' signal pins. Tie cells are
+shared by the pins within 30 um, up to eight each, which removed 1,928 tie
+cells at the top and 479 in the partition against one cell per pin
+(release-4: 2,370 and 648). Over the block, four partitions and the top
+place 107,754 cells against the estimate of 80,000. The top's own
+synthesized cells (18,728 against 12,000) and the repair, clock and padding
+cells of every level make up the difference.

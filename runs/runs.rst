@@ -35,6 +35,8 @@ abstract are marked (est).
    top-ir-grid-1        grid study      \-         \-         \-        \-       \-        5.0547 die   a586d30
    release-4 rar_part   sign-off        +0.090     0          +0.041    0        TM2.c     1.0709 die   3942001
    release-4 rar_top    sign-off        -0.129     -0.42      +0.083    0        SRAM pins 5.0547 die   9f17d5a
+   release-5 rar_part   sign-off        +0.124     0          -0.059    0        0         1.0709 die   f4064a1
+   release-5 rar_top    sign-off        -0.075     -0.07      +0.081    0        0         5.0785 die   f4064a1
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

@@ -14,57 +14,51 @@ placed four times under the top, `rar_top`.
 
 ## Targets and measured results
 
-The design is **not signed off**. The last `make signoff` (run
-`release-4`, from an empty `build/` at commit `18041c9`, with the later
-commits that `runs/release-4.rst` lists) built both levels and judged them.
-With the pending list brought to its results, `rar_part` gives
-`SIGNOFF OPEN`, open only on TopMetal2 density (TM2.c), which the partition
-cannot meet with its supply on TopMetal1. `rar_top` gives `SIGNOFF OPEN` as well, open on setup (-0.129 ns on 5
-endpoints), the legalizer's padding report at `u_part2`, LVS and levels,
-which wait for a clean partition, and off-grid pin shapes inside the kit's
-SRAM, listed as a fault of the command (`tool:` row).
-The table gives each target of the specification against the latest
-measurement, with the run record under `runs/` and the commit of its
-sources.
+The design is **not signed off**. The last `make signoff` (run `release-5`,
+`runs/release-5.rst`) ran from an empty `build/` at commit `f4064a1` with no
+step by hand. `rar_part` gave `SIGNOFF FAIL` on hold at the fast corner
+alone (-0.059 ns on 29 scan paths, from the boundary loads on its clock pin).
+`rar_top` gave `SIGNOFF FAIL` on one setup endpoint (-0.075 ns), on the die
+area (the outline had grown with the top's cells) and on levels, which waits
+for a passing partition. Its DRC, LVS, antenna, placement and IR passed. The
+fixes of all three are in the tree after `f4064a1` and wait for the next
+`make signoff`, and each miss stands in `signoff/pending`. The table gives
+each target of the specification against the latest measurement.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, spec intervals | at least 1,600 echoes per 1,000 cycles | 1,753 | release-4 (bench `workload`) | `18041c9` |
-| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-4 (bench `workload58`) | `18041c9` |
-| Partition size | about 17,000 cells | 17,499 synthesized, 22,049 placed | release-4 | `18041c9` |
-| Top size, own cells | about 12,000 cells | 17,944 synthesized, 23,125 placed | release-4 | `18041c9` |
-| Partition starting utilization | 56% | 55.82% | release-4 (`2_outline.rpt`) | `18041c9` |
-| Partition outline | aspect at most 1.6:1 | die 1004.64 x 1065.96 um, core 984.48 x 1043.28 um | release-4 | `18041c9` |
-| Top outline | two rows around a spine | die 2089.44 x 2419.20 um, core 2049.12 x 2373.84 um | release-4 | `18041c9` |
-| Channels between partitions | at most 40 um | 39.84 um | release-4 | `18041c9` |
-| Setup, partition, slow | at least 0 | +0.090 ns | release-4 | `3942001` |
-| Hold, partition, fast | at least 0 | +0.041 ns | release-4 | `3942001` |
-| Clock-pin slew, partition, typical | at most 150 ps | 111.6 ps | release-4 | `3942001` |
-| Setup, top, slow | at least 0 | -0.129 ns, 5 endpoints (echo steering's group tracker) | release-4 | `9f17d5a` |
-| Hold, top, fast | at least 0 | +0.083 ns | release-4 | `9f17d5a` |
-| Clock-pin slew, top, typical | at most 150 ps | 34.8 ps | release-4 | `9f17d5a` |
-| Static IR, partition | 0.6% | 0.210% at 71.81 mW | release-4 | `18041c9` |
-| Static IR, top | 1.0% | 0.72% (VDD), 0.68% (VSS) | release-4 | `9f17d5a` |
-| Antenna, slew, capacitance | none over | pass at both levels | release-4 | `9f17d5a` |
-| Placement, top | legal | the legalizer's padding check at `u_part2` (pending) | release-4 | `9f17d5a` |
-| DRC | no error | partition: TM2.c only; top: only `metal1_pin_Offgrid` inside the kit's SRAM (`tool:` row); the fill rules and TM2.bR of release-3 pass | release-4 | `9f17d5a` |
-| LVS | no error | partition passes; top open while the partition's DRC is open | release-4 | `9f17d5a` |
-| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-4 | `9f17d5a` |
-| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%; top passes | release-4 | `18041c9` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches (partition) | release-4 | `18041c9` |
+| Sustained rate, spec intervals | at least 1,600 echoes per 1,000 cycles | 1,756 | release-5 (bench `workload`) | `f4064a1` |
+| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-5 (bench `workload58`) | `f4064a1` |
+| Partition size | about 17,000 cells | 17,499 synthesized, 21,365 placed | release-5 | `f4064a1` |
+| Top size, own cells | about 12,000 cells | 18,728 synthesized, 22,294 placed | release-5 | `f4064a1` |
+| Block size | about 80,000 placed cells | 107,754 placed (82,897 logic cells of all levels) | release-5 | `f4064a1` |
+| Partition starting utilization | 56% | 55.82% | release-5 (`2_outline.rpt`) | `f4064a1` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1065.96 um (1,070,906 um2) | release-5 | `f4064a1` |
+| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2430.54 um (5,078,467 um2), a miss; held at 2089.44 x 2419.20 um from `b0f6337` | release-5 | `f4064a1` |
+| Channels between partitions | at most 40 um | 39.84 um | release-5 | `f4064a1` |
+| Setup, partition, slow | at least 0 | +0.124 ns | release-5 | `f4064a1` |
+| Hold, partition, fast | at least 0 | -0.059 ns, 29 endpoints (pending) | release-5 | `f4064a1` |
+| Clock-pin slew, partition, typical | at most 150 ps | 94.1 ps | release-5 | `f4064a1` |
+| Setup, top, slow | at least 0 | -0.075 ns, 1 endpoint (pending) | release-5 | `f4064a1` |
+| Hold, top, fast | at least 0 | +0.081 ns | release-5 | `f4064a1` |
+| Clock-pin slew, top, typical | at most 150 ps | 54.0 ps | release-5 | `f4064a1` |
+| Static IR, partition | 0.6% | 0.176% at 76.56 mW (peak-workload window) | release-5 | `f4064a1` |
+| Static IR, top | 1.0% | 0.82% at 342.8 mW for the block | release-5 | `f4064a1` |
+| IR at 1.25 times peak power | 2% per rail, both levels added | 1.18% (VDD), 1.25% (VSS) | release-5 (own check) | `f4064a1` |
+| Decap | at least 50% of free sites | 60.1% partition, 55.8% top | release-5 (own check) | `f4064a1` |
+| Spare cells | 2% of cell area, every cell within 150 um | 2.10% and 2.25%, no cell over 150 um | release-5 (own check) | `f4064a1` |
+| Antenna, slew, capacitance | none over | pass at both levels | release-5 | `f4064a1` |
+| Placement | legal | pass at both levels | release-5 | `f4064a1` |
+| DRC | no error | pass at both levels | release-5 | `f4064a1` |
+| LVS | no error | pass at both levels | release-5 | `f4064a1` |
+| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-5 | `f4064a1` |
+| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%, top 100% and 95% | release-5 | `f4064a1` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches (partition) | release-5 | `f4064a1` |
+| Flat timing across the hierarchy | no miss | setup -0.042 ns, hold -0.044 ns (the misses above, pending) | release-5 (own check) | `f4064a1` |
 
-Decap share, spare cells and their reach, channel widths, flat timing
-across the hierarchy, clock-path slew and IR at 1.25 times the workload's
-power are measured by the project's own checks at the end of
-`make signoff`. In `release-4` the four-state simulation and the scan shift
-simulation (5 chains in the partition, 25 at the top) passed. The targets
-check failed on decap (48.8% of the partition's free sites, 46.5% of the
-top's, against 50%), while spares (2.06% and 2.12%, no cell over 150 um
-from a cluster), channels (39.84 um) and IR at 1.25 times the power
-(1.16% of 2.0%) passed. Flat timing across the hierarchy failed with setup
--0.303 ns on the echo steering's group tracker and hold misses of up to
--0.035 ns from two top inputs and -0.008 ns inside `u_part0`. Both misses
-stand in `signoff/pending` (`runs/release-4.rst`).
+The four-state simulation and the scan shift simulation of every chain (5
+in the partition, 25 at the top) passed in `release-5`. The cell table of
+both levels by class is in the datasheet, section 15.
 
 ## RTL freeze
 
