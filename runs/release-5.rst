@@ -165,6 +165,21 @@ gives each repair its own corner's loads and reads the parasitics before and
 after the constraints. ``b0f6337`` holds the top's outline at the freeze
 outline, with the top's cells at 62.3% of the spine.
 
+``make ir-map`` drew the top's drop at 1.25 times the window's power from
+the sign-off voltage files, with the partition's own drop added
+(``runs/rar_top_ir_VDD.png``, ``runs/rar_top_ir_VSS.png``,
+``runs/rar_top_ir.txt``, written by ``scripts/ir_map.py``)::
+
+   VDD: top 11.56 mV (0.96%) at clkbuf_6_50_0_clk_regs (1477.20, 1258.23), partition 2.59 mV (0.22%),
+        together 14.15 mV (1.18%) against 24.0 mV (2%)
+   VSS: top 12.35 mV (1.03%) at FILLER_1_4267 (2068.80, 1118.88), partition 2.64 mV (0.22%),
+        together 14.99 mV (1.25%) against 24.0 mV (2%)
+
+Both worst nodes lie in the spine, between the north and south taps. ``make
+handoff`` wrote 26 views with their manifest, which names the tree as
+``f4064a1-dirty`` because sign-off's ``--record`` had rewritten
+``runs/signoff.csv`` in the worktree.
+
 Not run: ``signoff run --release``. The hand-off views and IR maps of this
 run were built by ``make signoff`` (``make handoff``, ``make ir-map``) but are
 not judged by any check.
