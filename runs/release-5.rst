@@ -154,7 +154,7 @@ each with ``make -C flow part-eco`` and a sign-off of its timing:
    ================ ========================================= ==================== =====================
    part-eco5        clock pin takes its largest load at        -0.052 ns (16)       +0.032 ns
                     every corner, for both edges
-   part-eco6        repair of setup with the slow corner's     see the README       see the README
+   part-eco6        repair of setup with the slow corner's     +0.123 ns            +0.032 ns
                     loads and of hold with the fast corner's
    ================ ========================================= ==================== =====================
 
@@ -162,7 +162,18 @@ In part-eco5 the slow corner took the fast corner's clock load, which put the
 clock pin's slew at 0.51 ns, and the hold repair placed a 0.71 ns delay cell on
 ``echo_valid``, which sign-off then read at -0.052 ns of setup. ``1035932``
 gives each repair its own corner's loads and reads the parasitics before and
-after the constraints. ``b0f6337`` holds the top's outline at the freeze
+after the constraints, and part-eco6 (at ``1035932``) met every slack item
+of the partition at every mode and corner. A whole sign-off of part-eco6's
+filled layout passed 29 checks and failed only ``record``, because that
+worktree's ``runs/signoff.csv`` was release-4's (power 71.81 mW against
+76.58 mW in the window).
+
+The same ECO at ``b0f6337`` on a copy of the top's release-5 base database
+(trial top-eco6, on release-5's partition views) moved the top's miss from
+-0.075 ns to -0.041 ns on one endpoint, now from
+``u_echo_steer/head_valid[0]`` to ``head_data[41]``. That path still ends in
+the ``sg13g2_o21ai_1`` into 84 fF, which has no stronger twin, and the
+sizing round adds no buffer on a setup path. It stays open. ``b0f6337`` holds the top's outline at the freeze
 outline, with the top's cells at 62.3% of the spine.
 
 ``make ir-map`` drew the top's drop at 1.25 times the window's power from
