@@ -164,9 +164,13 @@ clock pin's slew at 0.51 ns, and the hold repair placed a 0.71 ns delay cell on
 gives each repair its own corner's loads and reads the parasitics before and
 after the constraints, and part-eco6 (at ``1035932``) met every slack item
 of the partition at every mode and corner. A whole sign-off of part-eco6's
-filled layout passed 29 checks and failed only ``record``, because that
-worktree's ``runs/signoff.csv`` was release-4's (power 71.81 mW against
-76.58 mW in the window).
+filled layout first failed only ``record``, because that worktree's
+``runs/signoff.csv`` was release-4's (power 71.81 mW against 76.58 mW in the
+window). With release-5's ``runs/signoff.csv`` in its place it gave::
+
+   SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is a trial on release-5's base database, not a run from an empty build.
 
 The same ECO at ``b0f6337`` on a copy of the top's release-5 base database
 (trial top-eco6, on release-5's partition views) moved the top's miss from

@@ -22,10 +22,11 @@ alone (-0.059 ns on 29 scan paths, from the boundary loads on its clock pin).
 area (the outline had grown with the top's cells) and on levels, which waits
 for a passing partition. Its DRC, LVS, antenna, placement and IR passed. The
 fixes are in the tree after `f4064a1` and wait for the next `make signoff`,
-and each miss stands in `signoff/pending`. Trial ECOs on copies of release-5's
-databases met every slack item of the partition (+0.123 ns setup, +0.032 ns
-hold) and left the top one endpoint short (-0.041 ns), as
-`runs/release-5.rst` records. The table gives
+and each miss stands in `signoff/pending`. A trial ECO at `1035932` on a copy of
+release-5's partition database gave `SIGNOFF PASS` for `rar_part` (+0.123 ns
+setup, +0.032 ns hold), and the same ECO on the top left one endpoint short
+(-0.041 ns), as `runs/release-5.rst` records. Neither trial is a run from an
+empty build. The table gives
 each target of the specification against the latest measurement.
 
 | Target | Specification | Measured | Run | Commit |
