@@ -431,11 +431,14 @@ below.
    3     ``bist_fail``     the last BIST found a mismatch
    4     ``bist_refused``  the last start was refused because the partition was not idle
    5     ``pending``       a settings transfer or a BIST start has not yet been acknowledged
-   7:6   \-                zero
+   6     ``dropped``       ``RANGE_DROPS`` is not zero
+   7     \-                zero
    ===== ================= =====================================================================
 
 Bits 0 to 4 are sampled from the ``clk`` domain through synchronizers, so
-they lag the core by up to three ``ring_clk`` cycles. ``bist_done``,
+they lag the core by up to three ``ring_clk`` cycles. Bit 6 is taken from the
+same synchronized count that a read of ``RANGE_DROPS`` returns, so it lags
+as that read does, and ``rst_n`` clears it with the counter. ``bist_done``,
 ``bist_fail`` and ``bist_refused`` are cleared by the next start command and by
 ``rst_n``.
 
@@ -451,12 +454,29 @@ The top's node has the registers below.
    ======= ==================== ====== ======= ==================================================
    0x0     ``LATE_DROPS``       r      0       echoes of closed groups dropped, saturating at 255
    0x1     ``FRAME_SLIPS``      r      0       frame-number mismatches, saturating at 255
-   0x2     ``TRACKER``          r      \-      bit 0 resynchronizing, bit 1 idle, bit 2 active
+   0x2     ``TRACKER``          r      \-      see below
    0xF     ``ID``               r      0x52    top node
    ======= ==================== ====== ======= ==================================================
 
 The counters are kept in the ``clk`` domain, cleared by ``rst_n``, and read
 through Gray-coded synchronizers.
+
+.. table:: TRACKER bits
+
+   ===== =================== ===================================================================
+   Bit   Name                Meaning
+   ===== =================== ===================================================================
+   0     ``resynchronizing`` the group tracker is resynchronizing (section 5.3)
+   1     ``idle``            the group tracker is idle
+   2     ``active``          the group tracker is active
+   3     ``late_dropped``    ``LATE_DROPS`` is not zero
+   4     ``slipped``         ``FRAME_SLIPS`` is not zero
+   7:5   \-                  zero
+   ===== =================== ===================================================================
+
+Bits 3 and 4 are taken from the same synchronized counts that reads of
+``LATE_DROPS`` and ``FRAME_SLIPS`` return, so they lag as those reads do,
+and ``rst_n`` clears them with the counters.
 
 7.4 Settings transfer
 ~~~~~~~~~~~~~~~~~~~~~

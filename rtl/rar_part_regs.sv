@@ -193,6 +193,11 @@ module rar_part_regs (
     .count     (range_drops)
   );
 
+  // Drop flag, from the same count that a read of RANGE_DROPS returns
+  logic dropped;
+
+  assign dropped = |range_drops;
+
   // Readback
   always_comb begin
     case (reg_addr)
@@ -206,7 +211,7 @@ module rar_part_regs (
       ADDR_THRESHOLD_LO: reg_read_data = ring_threshold[7:0];
       ADDR_THRESHOLD_HI: reg_read_data = {6'd0, ring_threshold[9:8]};
       ADDR_ALIAS_WIDTH:  reg_read_data = {6'd0, ring_alias_width};
-      ADDR_STATUS:       reg_read_data = {2'd0, pending, status_seen};
+      ADDR_STATUS:       reg_read_data = {1'b0, dropped, pending, status_seen};
       ADDR_RANGE_DROPS:  reg_read_data = range_drops;
       ADDR_ID:           reg_read_data = NODE_ID;
       default:           reg_read_data = 8'd0;

@@ -55,12 +55,19 @@ module rar_top_regs (
     .q     (tracker_ring)
   );
 
+  // Counter flags, from the same counts that a read returns
+  logic late_dropped;
+  logic slipped;
+
+  assign late_dropped = |late_drops;
+  assign slipped      = |frame_slips;
+
   // Readback
   always_comb begin
     case (reg_addr)
       4'h0:    reg_read_data = late_drops;
       4'h1:    reg_read_data = frame_slips;
-      4'h2:    reg_read_data = {5'b00000, tracker_ring};
+      4'h2:    reg_read_data = {3'b000, slipped, late_dropped, tracker_ring};
       4'hF:    reg_read_data = NODE_ID;
       default: reg_read_data = 8'h00;
     endcase
