@@ -74,7 +74,7 @@
       "+test=targets",
       "+test=frames",
       "+test=protocol",
-      "+test=drops",
+      "+test=counter_flags",
       "+test=backpressure",
       "+test=bist",
       "+test=resets",

@@ -22,7 +22,11 @@ tracker of section 5 of the interface specification (Groups), with its
 resynchronization, idle and active states, late drops and frame slips. It also
 contains the range check, the unfold, the saturating counts and the peak rule
 of section 6.1 (Peak rule). It has no notion of cycles, queues, banks or the
-ring, so it predicts results and counters but not their timing. It needs
+ring, so it predicts results and counters but not their timing. From the
+counters and the tracker's final state it also gives the ``TRACKER`` value and
+the ``dropped`` bit of each partition's ``STATUS`` (sections 7.2 and 7.3 of the
+interface specification). A flag is set while its counter is not zero, and
+since the counters saturate it stays set until ``rst_n``. The model needs
 Python 3.11 and its standard library only.
 
 ``model/gen_cases.py`` builds every case of section 1.4 from fixed seeds and
@@ -171,12 +175,18 @@ Settings are the defaults unless stated. The cases are listed below.
    ``slip_post``     1,221 1,187     Lane 1 starts with the held marker of frame 255. Both    frame slip, ``FRAME_SLIPS`` 1
                                      lanes then carry frame 0 (groups 10 and 11) and frame 1  (C4)
                                      (groups 12 and 13). Only frame 1 gives results.
+   ``flag_slip``     517 259         Lane 0 carries frame 51 (group 60) and frame 52 (group   frame slip in the active
+                                     61). Lane 1 carries frame 52 alone, so the frame         state, ``slipped``
+                                     numbers differ in the active state and lane 0 discards
+                                     its copy of frame 52.
+   ``flag_range``    120 150         Group 62 with default settings, and out-of-range times   ``dropped`` of partitions 0
+                                     in partitions 0 (3 echoes) and 2 (5 echoes) only.        and 2 alone
    ================= =============== ======================================================== ==============================
 
 In the frames, sparse, idle_order, drops and slip cases, each pixel has none,
 one or two random targets of 8 to 12 echoes per train and up to four random
-echoes. In ``short`` each pixel has one target of four echoes per train and
-four random echoes.
+echoes. In ``short``, ``flag_slip`` and ``flag_range`` each pixel has one
+target of four echoes per train and four random echoes.
 
 1.5 Targets case
 ~~~~~~~~~~~~~~~~
@@ -285,9 +295,13 @@ lanes are empty and every expected result has come, then reads
 ``LATE_DROPS``, ``FRAME_SLIPS``, the four ``RANGE_DROPS`` and ``TRACKER``.
 The counters must equal the sums of the expected counters of the cases run
 since the last ``rst_n``, saturated at 255, and ``TRACKER`` must read idle
-(active after ``slip_pre``). Before a case, its settings are written to every
-partition over the ring, unless they are already in place, and the
-``pending`` bit of ``STATUS`` is polled low in every partition.
+(active after ``slip_pre``). ``late_dropped`` and ``slipped`` must be set
+exactly when the expected ``LATE_DROPS`` and ``FRAME_SLIPS`` are not zero. In
+the same way, every ``STATUS`` that is compared whole must show ``dropped``
+exactly when its partition's expected ``RANGE_DROPS`` is not zero. Before a
+case, its settings are written to every partition over the ring, unless they
+are already in place, and the ``pending`` bit of ``STATUS`` is polled low in
+every partition.
 
 2.3 Runs
 ~~~~~~~~
@@ -311,7 +325,10 @@ The first two runs and the directed runs take both lanes in every cycle with
    ``frames``         ``frames``                results word for word
    ``protocol``       ``sparse``,               results word for word, the second case from the idle state
                       ``idle_order``
-   ``drops``          ``drops``                 results, ``LATE_DROPS`` and ``RANGE_DROPS`` with saturation
+   ``counter_flags``  ``flag_slip``,            ``TRACKER`` at hop 0 and ``STATUS`` at hops 1 to 4 after reset
+                      ``flag_range``,           and after each case (table "Flag steps"), then after ``rst_n``
+                      ``drops``                 with every counter zero again. Results, ``LATE_DROPS`` and
+                                                ``RANGE_DROPS`` with saturation.
    ``backpressure``   ``short``, ``frames``,    random lane valids (50 to 90%) with pauses, and
                       ``sparse``, ``drops``     ``result_ready`` 20 to 70% with long low stretches
    ``bist``           ``short``                 A BIST when idle, during which ``STATUS`` shows ``bist_busy`` and
@@ -334,6 +351,25 @@ The first two runs and the directed runs take both lanes in every cycle with
                                                 the ``ID`` read at every hop, and batches of up to 96 packets back
                                                 to back
    ================== ========================= ===================================================================
+
+The sign-off allows twelve runs of the testbench, so the ``drops`` case runs
+within ``counter_flags`` and has no run of its own. That run reads
+``TRACKER`` and the ``STATUS`` of every partition after each of the steps
+below, with every partition idle. Each step moves other counters, so every
+flag is read clear while another is set. After ``rst_n`` the counters must
+read zero as well.
+
+.. table:: Flag steps
+
+   ================================ ======= =========================
+   Step                             TRACKER STATUS of hops 1 to 4
+   ================================ ======= =========================
+   both resets, settings sent       0x01    0x01 0x01 0x01 0x01
+   ``flag_slip``                    0x12    0x01 0x01 0x01 0x01
+   ``flag_range``                   0x12    0x41 0x01 0x41 0x01
+   ``drops``                        0x1A    0x41 0x41 0x41 0x41
+   ``rst_n``, settings sent again   0x01    0x01 0x01 0x01 0x01
+   ================================ ======= =========================
 
 Every reset is held for its minimum length of two rising edges of its own
 clock. After ``rst_n`` the lanes offer the first words of the next case from
@@ -502,3 +538,37 @@ The saturation case catches two mutants that survived before it: the
 saturated flag of quadrant 3 in one word slot (``slice_full`` of bank 3),
 and the quadrant 3 candidates of slot 0 loaded in every cycle but the
 hand-off, which then take the next pair's first insertion.
+
+2.7 Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below were measured on the RTL of release 1.1. The bench and
+coverage figures come from ``signoff run signoff/rar_part.toml -j 4 --only
+lock,design,bench,coverage`` and the same command on ``signoff/rar_top.toml``,
+and the mutant figures from ``--only mutants`` at each level. Run times are
+Verilator's wall time for each run on a shared machine.
+
+.. table:: Testbench results of release 1.1
+
+   ============================== ======================= =======================
+   Figure                         rar_part                rar_top
+   ============================== ======================= =======================
+   runs passed                    12 of 12                12 of 12
+   simulation time of all runs    11.6 s                  10.9 s
+   ``counter_flags`` run          0.27 s                  0.24 s
+   line coverage                  99.4% (837 of 842)      99.4% (1,084 of 1,090)
+   branch coverage                98.7% (308 of 312)      98.4% (432 of 439)
+   mutants caught, all modules    26 of 30                30 of 30
+   mutants caught, control logic  18 of 20                19 of 20
+   ============================== ======================= =======================
+
+The ``drops`` run that ``counter_flags`` replaces took 0.10 s with the
+previous testbench on the same RTL, so the bench grew by about 0.15 s. The
+surviving mutants are those of section 2.6. At the top, mutant 22 inverts a
+bit of the ``slipped`` reduction and is caught. Gate simulation repeats every
+run, ``counter_flags`` included, and was not run for these figures.
+
+The testbench was also built with the sign-off's Verilator options and
+release 1.0's ``rar_part_regs.sv`` and ``rar_top_regs.sv`` in place of the new
+ones. There ``counter_flags`` fails at the end of ``flag_slip``, where
+``TRACKER`` reads 0x02 and 0x12 is expected.

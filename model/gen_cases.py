@@ -483,6 +483,41 @@ def case_slip():
     return (before, settings), (after, settings)
 
 
+# Lane 1 loses frame 51 and carries only frame 52, so both lanes deliver
+# their end-of-frame markers in the active state with different numbers.
+# Lane 0 is behind and discards its own copy of frame 52. The case gives one
+# frame slip, the results of group 60 from lane 0 and those of group 61 from
+# lane 1.
+def case_flag_slip():
+    rng          = random.Random(1013)
+    settings     = Settings()
+    lane0, lane1 = start(50)
+    lane0       += short_group(rng, 60, settings) + [group_end(60), frame_end(51)]
+    for lane in (lane0, lane1):
+        lane += short_group(rng, 61, settings) + [group_end(61), frame_end(52)]
+    return (lane0, lane1), settings
+
+
+# Out-of-range times in partitions 0 and 2 alone, so that only their
+# RANGE_DROPS move
+FLAG_RANGE_DROPS = {0: 3, 2: 5}
+
+
+def case_flag_range():
+    rng      = random.Random(1014)
+    settings = Settings()
+    echoes   = short_group(rng, 62, settings)
+    for partition, count in FLAG_RANGE_DROPS.items():
+        for number in range(count):
+            train   = number % 3
+            time    = 4095 if number == 0 else rng.randrange(settings.interval(train), 4096)
+            echoes += [echo_word(pixel_of(62, partition, rng.randrange(4)), train, time)]
+    rng.shuffle(echoes)
+    lanes = start(52)
+    add_frame(lanes, 53, [(62, split(rng, echoes))])
+    return lanes, settings
+
+
 # =============================================================================
 # Checks and files
 # =============================================================================
@@ -550,6 +585,8 @@ def all_cases():
     yield "short_default", *case_short(defaults=True)
     yield "slip_pre",      *slip_pre
     yield "slip_post",     *slip_post
+    yield "flag_slip",     *case_flag_slip()
+    yield "flag_range",    *case_flag_range()
 
 
 def main(arguments):

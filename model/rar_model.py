@@ -16,6 +16,12 @@ COUNTER_LIMIT    = 255
 MINIMUM_INTERVAL = 3712
 MARKER_TRAIN     = 3
 
+# Register bits
+STATUS_DROPPED       = 1 << 6
+TRACKER_STATES       = {"resync": 0x01, "idle": 0x02, "active": 0x04}
+TRACKER_LATE_DROPPED = 1 << 3
+TRACKER_SLIPPED      = 1 << 4
+
 
 # =============================================================================
 # Settings
@@ -325,6 +331,25 @@ def decode_result(word):
 
 
 # =============================================================================
+# Register flags
+# =============================================================================
+
+# A flag is set while its counter is not zero. The counters saturate, so a
+# flag stays set from the first count until rst_n clears both.
+def status_flags(range_drops):
+    return STATUS_DROPPED if range_drops else 0
+
+
+def tracker_register(state, late_drops, frame_slips):
+    value = TRACKER_STATES[state]
+    if late_drops:
+        value |= TRACKER_LATE_DROPPED
+    if frame_slips:
+        value |= TRACKER_SLIPPED
+    return value
+
+
+# =============================================================================
 # Block
 # =============================================================================
 
@@ -335,11 +360,18 @@ class Outcome:
     late_drops:  int  = 0
     frame_slips: int  = 0
     groups:      list = field(default_factory=list)
+    state:       str  = "resync"
+
+    def status_flags(self, partition):
+        return status_flags(self.range_drops[partition])
+
+    def tracker_register(self):
+        return tracker_register(self.state, self.late_drops, self.frame_slips)
 
 
 def run(lane0, lane1, settings, presents=None):
     tracker = track(lane0, lane1, presents)
-    outcome = Outcome(late_drops=tracker.late_drops, frame_slips=tracker.frame_slips)
+    outcome = Outcome(late_drops=tracker.late_drops, frame_slips=tracker.frame_slips, state=tracker.state)
 
     for group, echoes in tracker.closed:
         histograms = count_group(echoes, settings, outcome.range_drops)

@@ -148,6 +148,67 @@ class Tracking(unittest.TestCase):
 
 
 # =============================================================================
+# Register flags
+# =============================================================================
+
+# Steps of the counter_flags run, each from the counters summed since rst_n,
+# with TRACKER and the STATUS flags of partitions 0 to 3 after it
+FLAG_STEPS = [
+    ("flag_slip",  0x12, [0x00, 0x00, 0x00, 0x00]),
+    ("flag_range", 0x12, [0x40, 0x00, 0x40, 0x00]),
+    ("drops",      0x1A, [0x40, 0x40, 0x40, 0x40]),
+]
+
+
+class Flags(unittest.TestCase):
+
+    def test_status_dropped(self):
+        self.assertEqual([model.status_flags(count) for count in (0, 1, 255)], [0x00, 0x40, 0x40])
+
+    def test_tracker_bits(self):
+        self.assertEqual(model.tracker_register("resync", 0, 0), 0x01)
+        self.assertEqual(model.tracker_register("idle", 1, 0), 0x0A)
+        self.assertEqual(model.tracker_register("active", 0, 255), 0x14)
+        self.assertEqual(model.tracker_register("idle", 12, 1), 0x1A)
+
+    def test_range_drop_sets_its_partition(self):
+        drops = [0, 0, 0, 0]
+        model.count_group([model.decode(echo_word(0x29, 0, 3840))], Settings(), drops)
+        self.assertEqual([model.status_flags(count) for count in drops], [0x00, 0x00, 0x40, 0x00])
+
+    def test_late_echo_sets_late_dropped(self):
+        lane0 = [frame_end(1), echo(5), group_end(5), echo(6), group_end(6), echo(7), echo(5), group_end(7),
+                 frame_end(2)]
+        lane1 = [frame_end(1), group_end(5), group_end(6), group_end(7), frame_end(2)]
+        outcome = model.run(lane0, lane1, Settings())
+        self.assertEqual(outcome.tracker_register(), 0x0A)
+        self.assertEqual([outcome.status_flags(partition) for partition in range(4)], [0x00] * 4)
+
+    def test_active_slip(self):
+        lanes, settings = gen_cases.case_flag_slip()
+        outcome = model.run(lanes[0], lanes[1], settings)
+        self.assertEqual((outcome.late_drops, outcome.frame_slips, outcome.range_drops), (0, 1, [0, 0, 0, 0]))
+        self.assertEqual(outcome.groups, [60, 61])
+        self.assertEqual(outcome.tracker_register(), 0x12)
+
+    def test_flag_steps(self):
+        cases       = {"flag_slip":  gen_cases.case_flag_slip(),
+                       "flag_range": gen_cases.case_flag_range(),
+                       "drops":      gen_cases.case_drops()}
+        late        = 0
+        slips       = 0
+        range_drops = [0, 0, 0, 0]
+        for name, tracker, status in FLAG_STEPS:
+            outcome     = model.run(*cases[name][0], cases[name][1])
+            late        = min(late + outcome.late_drops, model.COUNTER_LIMIT)
+            slips       = min(slips + outcome.frame_slips, model.COUNTER_LIMIT)
+            range_drops = [min(total + count, model.COUNTER_LIMIT)
+                           for total, count in zip(range_drops, outcome.range_drops)]
+            self.assertEqual(model.tracker_register(outcome.state, late, slips), tracker, name)
+            self.assertEqual([model.status_flags(count) for count in range_drops], status, name)
+
+
+# =============================================================================
 # Targets case, worked by hand
 # =============================================================================
 

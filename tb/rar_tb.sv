@@ -30,9 +30,12 @@ module rar_tb;
   localparam int REG_RANGE   = 12;
   localparam int REG_ID      = 15;
 
-  localparam logic [7:0] TRACKER_RESYNC = 8'h01;
-  localparam logic [7:0] TRACKER_IDLE   = 8'h02;
-  localparam logic [7:0] TRACKER_ACTIVE = 8'h04;
+  localparam logic [7:0] TRACKER_RESYNC       = 8'h01;
+  localparam logic [7:0] TRACKER_IDLE         = 8'h02;
+  localparam logic [7:0] TRACKER_ACTIVE       = 8'h04;
+  localparam logic [7:0] TRACKER_LATE_DROPPED = 8'h08;
+  localparam logic [7:0] TRACKER_SLIPPED      = 8'h10;
+  localparam logic [7:0] STATUS_DROPPED       = 8'h40;
 
   // ===========================================================================
   // Clocks
@@ -654,6 +657,33 @@ module rar_tb;
     end
   endtask
 
+  // Counter flags, set while the expected count is not zero
+  function automatic logic [7:0] status_expected(input int hop, input logic [7:0] core_bits);
+    return core_bits | (expected_range[hop - 1] != 0 ? STATUS_DROPPED : 8'h00);
+  endfunction
+
+  function automatic logic [7:0] tracker_expected(input logic [7:0] state);
+    return state | (expected_late != 0 ? TRACKER_LATE_DROPPED : 8'h00) | (expected_slips != 0 ? TRACKER_SLIPPED : 8'h00);
+  endfunction
+
+  // TRACKER and every STATUS, each partition idle
+  task automatic expect_flags(input string where, input logic [7:0] state);
+    ring_add(1'b0, 0, REG_TRACKER, 8'd0);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_add(1'b0, hop, REG_STATUS, 8'd0);
+    end
+    ring_flush();
+    if (ring_reply[0].returned != tracker_expected(state)) begin
+      fail($sformatf("%s: TRACKER reads %h, expected %h", where, ring_reply[0].returned, tracker_expected(state)));
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      if (ring_reply[hop].returned != status_expected(hop, 8'h01)) begin
+        fail($sformatf("%s: STATUS of hop %0d reads %h, expected %h", where, hop, ring_reply[hop].returned, status_expected(hop, 8'h01)));
+      end
+    end
+    stop_on_errors(where);
+  endtask
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -829,7 +859,7 @@ module rar_tb;
     wait_case_end(where, limit);
     expect_counters(where);
     if (tracker != 8'd0) begin
-      expect_register(0, REG_TRACKER, tracker, where);
+      expect_register(0, REG_TRACKER, tracker_expected(tracker), where);
     end
     stop_on_errors(where);
     $display("case %s passed (%s) at clk cycle %0d", case_name, where, clk_cycle);
@@ -939,7 +969,7 @@ module rar_tb;
       end
     end
     for (int hop = 1; hop <= 4; hop++) begin
-      if (status[hop] != 8'h01) begin
+      if (status[hop] != status_expected(hop, 8'h01)) begin
         fail($sformatf("STATUS of hop %0d reads %h before BIST, expected idle", hop, status[hop]));
       end
     end
@@ -966,7 +996,7 @@ module rar_tb;
         if (!busy_seen[hop - 1]) begin
           fail($sformatf("BIST pass %0d: hop %0d never showed bist_busy", pass, hop));
         end
-        if (status[hop] != 8'h05) begin
+        if (status[hop] != status_expected(hop, 8'h05)) begin
           fail($sformatf("BIST pass %0d: STATUS of hop %0d reads %h, expected idle and done", pass, hop, status[hop]));
         end
       end
@@ -1012,7 +1042,7 @@ module rar_tb;
         repeat (4) @(posedge ring_clk);
         read_status();
         for (int hop = 1; hop <= 4; hop++) begin
-          if (status[hop] != 8'h10) begin
+          if (status[hop] != status_expected(hop, 8'h10)) begin
             fail($sformatf("start in mid-traffic: STATUS of hop %0d reads %h, expected bist_refused alone", hop, status[hop]));
           end
         end
@@ -1027,7 +1057,7 @@ module rar_tb;
     wait_settings("after rst_n");
     read_status();
     for (int hop = 1; hop <= 4; hop++) begin
-      if (status[hop] != 8'h01) begin
+      if (status[hop] != status_expected(hop, 8'h01)) begin
         fail($sformatf("STATUS of hop %0d reads %h after rst_n, expected idle alone", hop, status[hop]));
       end
     end
@@ -1332,10 +1362,37 @@ module rar_tb;
     finish_case("slip_post", TRACKER_IDLE, 30000);
   endtask
 
+  // Counter flags. Each step moves other counters, so every flag is read
+  // clear while another is set, and rst_n then clears all of them.
+  task automatic run_counter_flags();
+    power_up();
+    repeat (300) @(posedge clk);
+    wait_settings("after reset");
+    expect_flags("after reset", TRACKER_RESYNC);
+
+    // Frame slip, then range drops in partitions 0 and 2
+    run_case("flag_slip", 30000);
+    expect_flags("after a frame slip", TRACKER_IDLE);
+    run_case("flag_range", 30000);
+    expect_flags("after range drops in partitions 0 and 2", TRACKER_IDLE);
+
+    // Late drops, and range drops in every partition up to saturation
+    run_case("drops", 30000);
+    expect_flags("after late drops", TRACKER_IDLE);
+
+    core_reset(2);
+    repeat (300) @(posedge clk);
+    wait_settings("after rst_n");
+    expect_counters("after rst_n");
+    expect_flags("after rst_n", TRACKER_RESYNC);
+  endtask
+
   // Register map
   function automatic logic [7:0] top_expected(input int register);
     case (register)
-      REG_TRACKER: return TRACKER_RESYNC;
+      REG_LATE:    return 8'(expected_late);
+      REG_SLIPS:   return 8'(expected_slips);
+      REG_TRACKER: return tracker_expected(TRACKER_RESYNC);
       REG_ID:      return 8'h52;
       default:     return 8'h00;
     endcase
@@ -1343,7 +1400,8 @@ module rar_tb;
 
   function automatic logic [7:0] part_expected(input int hop, input int register);
     case (register)
-      REG_STATUS: return 8'h01;
+      REG_STATUS: return status_expected(hop, 8'h01);
+      REG_RANGE:  return 8'(expected_range[hop - 1]);
       REG_ID:     return 8'h50;
       default:    return register < 10 ? ring_shadow[hop][register] : 8'h00;
     endcase
@@ -1454,7 +1512,7 @@ module rar_tb;
       "targets":       run_targets();
       "frames":        run_directed("frames");
       "protocol":      run_protocol();
-      "drops":         run_directed("drops");
+      "counter_flags": run_counter_flags();
       "backpressure":  run_backpressure();
       "bist":          run_bist();
       "resets":        run_resets();
