@@ -77,15 +77,19 @@ stage-dates:
 	mkdir -p build
 	$(PYTHON) scripts/stage_inputs.py build/input_dates.json
 
-# Both levels are built to their filled GDS, then judged by signoff and by
-# the project's own checks. The partition is judged while the top is built
-# on its views. Every step runs even after an earlier one failed, so that
-# one run records every verdict, and build/signoff/summary.txt lists them.
-# The target fails unless every verdict is a pass, or OPEN with all misses
-# on the pending list.
+# Both levels are built to their filled GDS: release 1.0 where its stages
+# are missing, then the metal-only change of release 1.1 on it. The mask
+# list and the hand-off views are made next, before sign-off's --record
+# rewrites runs/signoff.csv, so that the manifest names a clean tree. Then
+# signoff judges the partition and the top, and the project's own checks
+# run. Every step after the build runs even after an earlier one failed, so
+# that one run records every verdict, and build/signoff/summary.txt lists
+# them. The target fails unless every verdict is a pass, or OPEN with all
+# misses on the pending list.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
-HANDOFF_STEPS   = cell-table handoff ir-map
+LAYOUT_STEPS    = masks handoff
+HANDOFF_STEPS   = cell-table ir-map
 SIGNOFF_ARGS   ?=
 
 # judge LEVEL THREADS: one sign-off run and its verdict line
@@ -100,9 +104,12 @@ signoff: stage-dates
 	git status --short --untracked-files=no >> $(SIGNOFF_SUMMARY)
 	rm -f build/signoff/*.verdict
 	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES)
-	{ $(call judge,rar_part,$(NUM_CORES)); } & \
-	$(MAKE) -C flow top-release NUM_CORES=$(NUM_CORES); \
-	wait
+	$(MAKE) -C flow top-release NUM_CORES=$(NUM_CORES)
+	for step in $(LAYOUT_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$step: $$verdict" >> $(SIGNOFF_SUMMARY); \
+	done
+	$(call judge,rar_part,$(NUM_CORES))
 	$(call judge,rar_top,$(NUM_CORES))
 	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict >> $(SIGNOFF_SUMMARY)
 	for check in $(OWN_CHECKS) $(HANDOFF_STEPS); do \
@@ -111,6 +118,36 @@ signoff: stage-dates
 	done
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
+
+# ----------------------------------------------------------------------------
+# Masks of release 1.1
+# ----------------------------------------------------------------------------
+
+# The layers that differ between release 1.0's and release 1.1's filled GDS
+# are the masks to order. A layer below Metal1 among them fails the target.
+MASKS      = build/masks
+MASK_LYP   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+R10_GDS    = $(R10_FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final_fill.gds
+R11_GDS    = build/flow/$(1)/results/ihp-sg13g2/$(1)/metal/6_final_fill.gds
+mask_layers = klayout -b -r scripts/mask_layers.py -rd before=$(2) -rd after=$(3) -rd topcell=$(1) \
+                -rd lyp=$(MASK_LYP) -rd out=$(4)
+
+.PHONY: masks masks-bad
+masks:
+	mkdir -p $(MASKS)
+	failed=0; \
+	$(foreach level,$(LEVELS),$(call mask_layers,$(level),$(call R10_GDS,$(level)),$(call R11_GDS,$(level)),$(MASKS)/$(level).txt) || failed=1;) \
+	exit $$failed
+
+# The bad case adds one Activ box to a copy of the partition's GDS.
+masks-bad:
+	mkdir -p $(MASKS)/cases
+	klayout -b -r tests/cases/activ_added.py -rd input=$(call R10_GDS,rar_part) -rd output=$(MASKS)/cases/activ_added.gds
+	if $(call mask_layers,rar_part,$(call R10_GDS,rar_part),$(MASKS)/cases/activ_added.gds,$(MASKS)/cases/activ_added.txt); then \
+	  echo "mask_layers passed an added Activ box"; exit 1; \
+	fi
+	grep -q 'MASKS FAIL: layers below Metal1 differ: 1/0' $(MASKS)/cases/activ_added.txt
+	@echo "mask_layers failed the added Activ box, as it must"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -20,14 +20,20 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/r
 PART_RESULTS = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/base
 TOP_RESULTS  = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/base
 
-# Final databases: the repair variants of both levels
-VIEW_VARIANT    = eco
-PART_ECO_DB     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final.odb
-PART_FILLED     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)/6_final_fill.gds
-PART_VIEWS      = $(BUILD)/rar_part/views
+# Repair variants of the full flow, the last stage of release 1.0
+PART_ECO_DB     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/eco/6_final.odb
 TOP_ECO_RESULTS = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco
 TOP_ECO_DB      = $(TOP_ECO_RESULTS)/6_final.odb
-TOP_FILLED      = $(TOP_ECO_RESULTS)/6_final_fill.gds
+
+# Final databases: the metal-only change of release 1.1 on release 1.0
+VIEW_VARIANT    = metal
+PART_FINAL      = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)
+PART_FINAL_DB   = $(PART_FINAL)/6_final.odb
+PART_FILLED     = $(PART_FINAL)/6_final_fill.gds
+PART_VIEWS      = $(BUILD)/rar_part/views
+TOP_FINAL       = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/$(VIEW_VARIANT)
+TOP_FINAL_DB    = $(TOP_FINAL)/6_final.odb
+TOP_FILLED      = $(TOP_FINAL)/6_final_fill.gds
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -125,7 +131,7 @@ VIEW_CORNERS = slow typ fast
 .PHONY: part-views
 part-views: $(PART_VIEWS)/6_final.gds
 
-$(PART_VIEWS)/6_final.gds: $(PART_ECO_DB) $(PART_FILLED) $(ROOT)/flow/scripts/part_views.tcl $(ROOT)/flow/scripts/part_antennas.tcl \
+$(PART_VIEWS)/6_final.gds: $(PART_FINAL_DB) $(PART_FILLED) $(ROOT)/flow/scripts/part_views.tcl $(ROOT)/flow/scripts/part_antennas.tcl \
                              $(ROOT)/constraints/rar_part/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/part_views.tcl CORNERS=$$corner \
@@ -145,29 +151,75 @@ FILL        = klayout -b -r $(ROOT)/flow/scripts/density_fill.py
 part-fill: $(PART_FILLED)
 top-fill: $(TOP_FILLED)
 
-$(PART_FILLED): $(PART_ECO_DB) $(ROOT)/flow/scripts/density_fill.py
-	$(FILL) -rd input=$(dir $(PART_FILLED))6_final.gds -rd output=$@ -rd topcell=rar_part
+$(PART_FILLED): $(PART_FINAL_DB) $(ROOT)/flow/scripts/density_fill.py
+	$(FILL) -rd input=$(PART_FINAL)/6_final.gds -rd output=$@ -rd topcell=rar_part
 
-$(TOP_FILLED): $(TOP_ECO_DB) $(ROOT)/flow/scripts/density_fill.py
-	$(FILL) -rd input=$(TOP_ECO_RESULTS)/6_final.gds -rd output=$@ -rd topcell=rar_top \
+$(TOP_FILLED): $(TOP_FINAL_DB) $(ROOT)/flow/scripts/density_fill.py
+	$(FILL) -rd input=$(TOP_FINAL)/6_final.gds -rd output=$@ -rd topcell=rar_top \
 	  -rd layers="Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 
 # ----------------------------------------------------------------------------
 # Release build
 # ----------------------------------------------------------------------------
 
-# Both levels from RTL to their filled GDS, in order: the partition's
-# routing and repair, its views, then the top on those views.
+# Release 1.0
+# Release 1.0 is built by its own make from the files of its commit,
+# unpacked under build/, so that its databases are those that were signed
+# off. The unpacked files carry the commit's date, so a build/ that holds
+# its stages already redoes none of them.
+R10_COMMIT = 7ba6e53ce5603ba54c044f2f4263d4d2c223b9e1
+R10        = $(ROOT)/build/release-1.0
+R10_PART   = $(R10)/build/flow/rar_part/results/ihp-sg13g2/rar_part/eco
+R10_TOP    = $(R10)/build/flow/rar_top/results/ihp-sg13g2/rar_top/eco
+
+$(R10)/COMMIT:
+	mkdir -p $(R10)
+	git -C $(ROOT) archive $(R10_COMMIT) | tar -x -C $(R10)
+	echo $(R10_COMMIT) > $@
+
+.PHONY: release-1.0
+release-1.0: $(R10)/COMMIT
+	$(MAKE) -C $(R10)/flow release NUM_CORES=$(NUM_CORES)
+
+# Release 1.1
+# The metal-only change of each level reads its change file and the level's
+# final database of release 1.0, and is written as the 6_1_fill stage of
+# the metal variant, which the flow then reports and streams. The top's
+# change runs on the partition's new views and GDS.
+FILL_CLEARANCE ?= 1.0
+METAL_SCRIPTS   = $(ROOT)/flow/scripts/metal_eco.tcl
+
+# metal_eco LEVEL START CHANGE
+define metal_eco
+$(1) FLOW_VARIANT=$(VIEW_VARIANT) METAL_ECO_START=$(2)/6_final.odb METAL_ECO_SDC=$(2)/6_final.sdc \
+  METAL_ECO_CHANGE=$(3) FILL_CLEARANCE=$(FILL_CLEARANCE) run RUN_SCRIPT=$(METAL_SCRIPTS) RUN_LOG_NAME_STEM=6_0_metal_eco
+$(1) FLOW_VARIANT=$(VIEW_VARIANT) do-6_final.sdc do-6_report do-gds
+endef
+
+.PHONY: part-metal top-metal
+part-metal: $(PART_FINAL_DB)
+top-metal: $(TOP_FINAL_DB)
+
+$(PART_FINAL_DB): $(R10_PART)/6_final.odb $(ROOT)/eco/rar_part.change.json $(METAL_SCRIPTS) | views
+	$(call metal_eco,$(PART),$(R10_PART),$(ROOT)/eco/rar_part.change.json)
+
+$(TOP_FINAL_DB): $(R10_TOP)/6_final.odb $(ROOT)/eco/rar_top.change.json $(METAL_SCRIPTS) $(PART_VIEWS)/6_final.gds | views $(PART_STUB)
+	$(call metal_eco,$(TOP),$(R10_TOP),$(ROOT)/eco/rar_top.change.json)
+
+# Both levels in order: release 1.0 where it is missing, the new RTL's
+# synthesis (for the equivalence proof), the partition's change, fill and
+# views, then the top's change on them.
 .PHONY: part-release top-release release
 part-release:
-	$(MAKE) part-route
-	$(MAKE) part-eco
+	$(MAKE) release-1.0
+	$(MAKE) part-synth
+	$(MAKE) part-metal
 	$(MAKE) part-fill
 	$(MAKE) part-views
 
 top-release:
-	$(MAKE) top-route
-	$(MAKE) top-eco
+	$(MAKE) top-synth
+	$(MAKE) top-metal
 	$(MAKE) top-fill
 
 release: part-release top-release
@@ -243,7 +295,7 @@ $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)
 # at each corner in a session of its own, on a top database of a given run
 # (BOUNDARY_DB) and the partition's views, and written to the partition's
 # constraints. The partition's next run then sees the top's slews.
-BOUNDARY_DB   ?= $(TOP_ECO_DB)
+BOUNDARY_DB   ?= $(TOP_FINAL_DB)
 BOUNDARY_WORK ?= $(BUILD)/rar_top/boundary
 BOUNDARY_SDC  ?= $(ROOT)/constraints/rar_part/boundary.sdc
 BOUNDARY_LIB   = $(KIT)/lib/sg13g2_stdcell_$(1).lib $(BUILD)/views/$(SRAM)_$(subst m40C,m55C,$(1)).lib \
@@ -287,16 +339,16 @@ HANDOFF_TOP      = $(HANDOFF)/rar_top
 HANDOFF_MODES    = func shift bist
 HANDOFF_SCRIPTS  = $(ROOT)/flow/scripts
 PART_COPIES      = $(foreach corner,$(VIEW_CORNERS),rar_part_$(corner).lib rar_part_$(corner).spef)
-HANDOFF_INPUTS   = $(PART_ECO_DB) $(PART_FILLED) $(TOP_ECO_DB) $(TOP_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) \
+HANDOFF_INPUTS   = $(PART_FINAL_DB) $(PART_FILLED) $(TOP_FINAL_DB) $(TOP_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) \
                    $(PART_VIEWS)/rar_part.lef $(SRAM_VIEWS)
-PART_HANDOFF_RUN = $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(PART_ECO_DB) HANDOFF_DIR=$(HANDOFF_PART)
-TOP_HANDOFF_RUN  = $(TOP) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(TOP_ECO_DB) HANDOFF_DIR=$(HANDOFF_TOP)
+PART_HANDOFF_RUN = $(PART) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(PART_FINAL_DB) HANDOFF_DIR=$(HANDOFF_PART)
+TOP_HANDOFF_RUN  = $(TOP) FLOW_VARIANT=$(VIEW_VARIANT) run HANDOFF_DB=$(TOP_FINAL_DB) HANDOFF_DIR=$(HANDOFF_TOP)
 
 .PHONY: handoff handoff-inputs handoff-views
 handoff: handoff-inputs
 	$(MAKE) --no-print-directory handoff-views
 	cd $(ROOT) && python3 scripts/handoff_manifest.py $(HANDOFF) \
-	  --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED) \
+	  --level rar_part $(PART_FINAL_DB) $(PART_FILLED) --level rar_top $(TOP_FINAL_DB) $(TOP_FILLED) \
 	  $(foreach file,$(PART_COPIES) rar_part.lef,--copied rar_part/$(file) $(PART_VIEWS)/$(file))
 
 handoff-inputs:
@@ -304,9 +356,9 @@ handoff-inputs:
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
 	for file in $(PART_FILLED) $(addprefix $(PART_VIEWS)/,$(PART_COPIES)) $(PART_VIEWS)/rar_part.lef; do \
-	  test $$file -nt $(PART_ECO_DB) || { echo "handoff: $$file is older than $(PART_ECO_DB)"; exit 1; }; \
+	  test $$file -nt $(PART_FINAL_DB) || { echo "handoff: $$file is older than $(PART_FINAL_DB)"; exit 1; }; \
 	done
-	test $(TOP_FILLED) -nt $(TOP_ECO_DB) || { echo "handoff: $(TOP_FILLED) is older than $(TOP_ECO_DB)"; exit 1; }
+	test $(TOP_FILLED) -nt $(TOP_FINAL_DB) || { echo "handoff: $(TOP_FILLED) is older than $(TOP_FINAL_DB)"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_PART) $(HANDOFF_TOP)
 
@@ -347,7 +399,7 @@ handoff-top-sdc-%: $(foreach corner,$(VIEW_CORNERS),handoff-top-corner-$(corner)
 # product (here a copy of the last hand-off with one timing model emptied).
 HANDOFF_CASE = $(BUILD)/cases/handoff
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py $(HANDOFF_CASE)/views \
-                   --level rar_part $(PART_ECO_DB) $(PART_FILLED) --level rar_top $(TOP_ECO_DB) $(TOP_FILLED)
+                   --level rar_part $(PART_FINAL_DB) $(PART_FILLED) --level rar_top $(TOP_FINAL_DB) $(TOP_FILLED)
 
 .PHONY: handoff-bad
 handoff-bad:
@@ -355,7 +407,7 @@ handoff-bad:
 	rm -rf $(HANDOFF_CASE)
 	mkdir -p $(HANDOFF_CASE)/views
 	: > $(HANDOFF_CASE)/empty.odb
-	if $(MAKE) --no-print-directory handoff-inputs TOP_ECO_DB=$(HANDOFF_CASE)/empty.odb HANDOFF=$(HANDOFF_CASE)/out; then \
+	if $(MAKE) --no-print-directory handoff-inputs TOP_FINAL_DB=$(HANDOFF_CASE)/empty.odb HANDOFF=$(HANDOFF_CASE)/out; then \
 	  echo "handoff passed an empty database"; exit 1; \
 	fi
 	cp -rs $(HANDOFF)/rar_part $(HANDOFF)/rar_top $(HANDOFF_CASE)/views
