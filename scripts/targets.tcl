@@ -214,8 +214,10 @@ if {$part eq "layout"} {
   # --------------------------------------------------------------------------
 
   # Clusters are the spare_N_* cells; cell area leaves out spares and the
-  # physical-only cells.
+  # physical-only cells. A spare whose output drives a net has been taken
+  # into the logic by a metal-only change, and counts as a logic cell.
   set clusters {}
+  set taken {}
   set spare_area 0.0
   set cell_area 0.0
   set cells {}
@@ -223,9 +225,18 @@ if {$part eq "layout"} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} continue
     if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
-      dict lappend clusters $cluster [$inst getBBox]
-      set spare_area [expr {$spare_area + [area_of $master]}]
-      continue
+      set in_use 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match sg13g2_tie* [$master getName]]} {
+          set in_use 1
+        }
+      }
+      if {!$in_use} {
+        dict lappend clusters $cluster [$inst getBBox]
+        set spare_area [expr {$spare_area + [area_of $master]}]
+        continue
+      }
+      dict lappend taken $cluster [$inst getName]
     }
     set cell_area [expr {$cell_area + [area_of $master]}]
     lappend cells $inst
@@ -238,15 +249,22 @@ if {$part eq "layout"} {
     set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
     lappend centers [list [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]]]
   }
+
+  # Clusters that a metal-only change drew on, with the spares left in each
+  dict for {cluster names} $taken {
+    set left [expr {[dict exists $clusters $cluster] ? [llength [dict get $clusters $cluster]] : 0}]
+    puts [format "spare cluster %s: %d taken (%s), %d left" $cluster [llength $names] [join $names " "] $left]
+  }
   set share [expr {$cell_area > 0.0 ? 100.0 * $spare_area / $cell_area : 0.0}]
   verdict "spare_share" [expr {$share >= $::env(TARGET_SPARE_PCT)}] \
-    [format "%d clusters, %.0f um2 or %.2f%% of %.0f um2 of cells, at least %s%%" \
-      [dict size $clusters] $spare_area $share $cell_area $::env(TARGET_SPARE_PCT)]
+    [format "%d clusters, %.0f um2 or %.2f%% of %.0f um2 of cells, %d spares taken into the logic, at least %s%%" \
+      [dict size $clusters] $spare_area $share $cell_area [llength [concat {*}[dict values $taken]]] $::env(TARGET_SPARE_PCT)]
 
   # Distance from each cell's centre to the nearest cluster's centre
   set reach $::env(TARGET_SPARE_REACH)
   set far {}
   set farthest 0.0
+  set farthest_cell ""
   foreach inst $cells {
     set box [$inst getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -254,16 +272,18 @@ if {$part eq "layout"} {
     set nearest inf
     foreach center $centers {
       set nearest [expr {min($nearest, hypot([lindex $center 0] - $x, [lindex $center 1] - $y))}]
-      if {$nearest <= $reach} break
     }
     if {$nearest > $reach} {
       lappend far [$inst getName]
-      set farthest [expr {max($farthest, $nearest)}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
     }
   }
   verdict "spare_reach" [expr {[dict size $clusters] > 0 && ![llength $far]}] \
-    [format "%d of %d cells over %s um from every cluster (farthest %.1f um) %s" \
-      [llength $far] [llength $cells] $reach $farthest [lrange $far 0 2]]
+    [format "%d of %d cells over %s um from every cluster; largest distance of a cell to its nearest cluster %.1f um (%s) %s" \
+      [llength $far] [llength $cells] $reach $farthest $farthest_cell [lrange $far 0 2]]
 
   finish
 }

@@ -20,11 +20,11 @@ set supply      1.2
 set sink_pitch  10.0
 foreach file [list $top_db $part_db] {
   if {![file exists $file]} {
-    utl::error FLW 990 "top_ir_estimate: no database at '$file'"
+    utl::error FLW 705 "top_ir_estimate: no database at '$file'"
   }
 }
 if {$out_dir eq ""} {
-  utl::error FLW 991 "top_ir_estimate: IR_OUT is not set"
+  utl::error FLW 707 "top_ir_estimate: IR_OUT is not set"
 }
 file mkdir $out_dir
 
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   set top_area [expr {$top_area + $area}]
 }
 if {[llength $parts] != 4 || [llength $srams] != 4} {
-  utl::error FLW 992 "top_ir_estimate: expected 4 partitions of 4 SRAMs, found [llength $parts] and [llength $srams]"
+  utl::error FLW 709 "top_ir_estimate: expected 4 partitions of 4 SRAMs, found [llength $parts] and [llength $srams]"
 }
 
 # Every SRAM makes one access a cycle. The rest of the block's power is logic,
@@ -246,7 +246,7 @@ if {$width_dbu > 0} {
 # Top cells by area
 foreach cell $top_cells {
   if {![[lindex $cell 0] isPlaced]} {
-    utl::error FLW 995 "top_ir_estimate: [[lindex $cell 0] getName] is not placed; give the placed top"
+    utl::error FLW 716 "top_ir_estimate: [[lindex $cell 0] getName] is not placed; give the placed top"
   }
 }
 foreach cell $top_cells {
@@ -287,7 +287,7 @@ foreach net {VDD VSS} {
   }
   close $sources
   if {$taps != 5} {
-    utl::error FLW 993 "top_ir_estimate: $net has $taps taps, not 5"
+    utl::error FLW 712 "top_ir_estimate: $net has $taps taps, not 5"
   }
 
   analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $out_dir/$net.voltage.csv
@@ -308,7 +308,7 @@ foreach net {VDD VSS} {
   }
   close $file
   if {![llength $drops]} {
-    utl::error FLW 994 "top_ir_estimate: no voltages for $net"
+    utl::error FLW 715 "top_ir_estimate: no voltages for $net"
   }
   dict set maps $net $drops
   puts $report [format "%-26s %10.2f mV   %5.2f%%   at %.0f %.0f um" "$net drop" \

@@ -104,7 +104,7 @@ set high 1.0
 # take none. Where those gaps leave too little room, every gap is filled
 # and the share reached is reported, and the targets check judges it.
 if {[decap_sites $gaps $high $decaps] < $needed} {
-  utl::warn FLW 993 "the free sites cannot hold $::env(DECAP_SHARE)% of decap, so every gap is filled"
+  utl::warn FLW 710 "the free sites cannot hold $::env(DECAP_SHARE)% of decap, so every gap is filled"
 } elseif {$needed <= 0} {
   set high 0.0
 } else {
@@ -146,4 +146,4 @@ puts $report [format "decap_cells         %d" $index]
 puts $report [format "gap_fraction        %.4f" $high]
 puts $report [format "decap_share_pct     %.2f" $share]
 close $report
-utl::info FLW 994 [format "%d decap cells added, decap in %.2f%% of the free site area" $index $share]
+utl::info FLW 713 [format "%d decap cells added, decap in %.2f%% of the free site area" $index $share]

@@ -84,9 +84,9 @@ foreach line $lines {
   }
 }
 if {$written != [dict size $pins] || $gated == 0} {
-  utl::error FLW 996 "antenna areas for $written of [dict size $pins] partition pins, $gated with gates, found in $lef"
+  utl::error FLW 717 "antenna areas for $written of [dict size $pins] partition pins, $gated with gates, found in $lef"
 }
 set stream [open $lef w]
 puts -nonewline $stream [join $output \n]
 close $stream
-utl::info FLW 997 "antenna areas for $written partition pins, $gated with gates, written to $lef"
+utl::info FLW 718 "antenna areas for $written partition pins, $gated with gates, written to $lef"

@@ -124,7 +124,7 @@ if {[info exists ::env(BOUNDARY_CORNER)] && $::env(BOUNDARY_CORNER) ne ""} {
   set handle [open $work/$corner.figures w]
   puts $handle [list $corner [file normalize $::env(BOUNDARY_DB)] [llength $partitions] $figures]
   close $handle
-  utl::info FLW 994 "boundary of [dict size $figures] partition pins measured at the $corner corner"
+  utl::info FLW 714 "boundary of [dict size $figures] partition pins measured at the $corner corner"
   exit 0
 }
 
@@ -225,4 +225,4 @@ puts $handle "  set_load -pin_load -max \$boundary_max \[get_ports \$boundary_po
 puts $handle "  set_load -pin_load -min \$boundary_min \[get_ports \$boundary_port\]"
 puts $handle "}"
 close $handle
-utl::info FLW 993 "[llength $ports] partition pins written to $::env(BOUNDARY_SDC)"
+utl::info FLW 711 "[llength $ports] partition pins written to $::env(BOUNDARY_SDC)"

@@ -16,7 +16,7 @@ set pattern {sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_b
 # Pads from the floorplan
 set property [odb::dbStringProperty_find $block spare_pads]
 if {$property eq "NULL"} {
-  utl::error FLW 981 "the floorplan records no spare pads"
+  utl::error FLW 703 "the floorplan records no spare pads"
 }
 set pads [split [$property getValue] ","]
 
@@ -88,4 +88,4 @@ global_connect
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-utl::info FLW 982 [format "%d spare clusters, %.0f um2 of spare cells" $cluster $spare_area]
+utl::info FLW 704 [format "%d spare clusters, %.0f um2 of spare cells" $cluster $spare_area]

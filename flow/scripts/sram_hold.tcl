@@ -48,11 +48,11 @@ dict for {key pins} $loads {
 }
 
 if {![dict size $count]} {
-  utl::error FLW 991 "no driven $::env(SRAM_MASTER) input found for hold padding"
+  utl::error FLW 706 "no driven $::env(SRAM_MASTER) input found for hold padding"
 }
 set report [open $::env(REPORTS_DIR)/2_sram_hold.rpt w]
 dict for {sram nets} $count {
   puts $report [format "%-40s %3d nets %4d delay cells" $sram $nets [expr {2 * $nets}]]
 }
 close $report
-utl::info FLW 992 "$index SRAM input nets padded with two $delay_cell each"
+utl::info FLW 708 "$index SRAM input nets padded with two $delay_cell each"

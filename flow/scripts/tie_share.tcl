@@ -57,4 +57,4 @@ foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
     }
   }
 }
-utl::info FLW 980 "$removed tie cells removed, their pins moved to a tie cell within $::env(TIE_SHARE_BIN) um"
+utl::info FLW 702 "$removed tie cells removed, their pins moved to a tie cell within $::env(TIE_SHARE_BIN) um"

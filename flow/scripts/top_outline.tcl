@@ -43,7 +43,7 @@ set core_width  [expr {ceil((2 * $part_width + $channel) / $site_width) * $site_
 set spine $::env(TOP_SPINE)
 set spine_utilization [expr {100.0 * $cell_area / ($core_width * ($spine - 2 * $::env(MACRO_KEEPOUT)))}]
 if {$spine_utilization > $::env(TOP_UTILIZATION)} {
-  utl::error FLW 973 [format "the top's cells fill %.1f%% of the spine, over %s%%" $spine_utilization $::env(TOP_UTILIZATION)]
+  utl::error FLW 700 [format "the top's cells fill %.1f%% of the spine, over %s%%" $spine_utilization $::env(TOP_UTILIZATION)]
 }
 set core_height [expr {ceil((2 * $part_height + $spine) / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $edge_x}]

@@ -119,4 +119,4 @@ foreach net {VDD VSS} {
     }
   }
 }
-utl::info FLW 974 "$obstructions TopMetal2 keep-outs beside the supply straps"
+utl::info FLW 701 "$obstructions TopMetal2 keep-outs beside the supply straps"
