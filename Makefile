@@ -78,7 +78,8 @@ stage-dates:
 	$(PYTHON) scripts/stage_inputs.py build/input_dates.json
 
 # Both levels are built to their filled GDS: release 1.0 where its stages
-# are missing, then the metal-only change of release 1.1 on it. The mask
+# are missing, then the metal-only change of release 1.1 on it, the
+# partition's beside release 1.0's top. The mask
 # list and the hand-off views are made next, before sign-off's --record
 # rewrites runs/signoff.csv, so that the manifest names a clean tree. Then
 # signoff judges the partition and the top, and the project's own checks
@@ -103,7 +104,10 @@ signoff: stage-dates
 	echo "make signoff from $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M') UTC" > $(SIGNOFF_SUMMARY)
 	git status --short --untracked-files=no >> $(SIGNOFF_SUMMARY)
 	rm -f build/signoff/*.verdict
-	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow release-1.0-part NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES) > build/signoff/part-release.log 2>&1 & part=$$!; \
+	$(MAKE) -C flow release-1.0-top NUM_CORES=$(NUM_CORES); top=$$?; \
+	wait $$part; part=$$?; tail -20 build/signoff/part-release.log; test $$top -eq 0 -a $$part -eq 0
 	$(MAKE) -C flow top-release NUM_CORES=$(NUM_CORES)
 	for step in $(LAYOUT_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -118,6 +122,33 @@ signoff: stage-dates
 	done
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
+
+# ----------------------------------------------------------------------------
+# Change files of release 1.1
+# ----------------------------------------------------------------------------
+
+# Each level's change file comes from a comparison of the new RTL's
+# synthesized netlist with release 1.0's netlist at the ring node's read
+# registers, on the stage of release 1.0 named below. Its existing nets are
+# then named by their driving pins, which the repair rounds after that stage
+# keep. The files are committed, and this target makes them again.
+CHANGE_STAGE_rar_part = eco/6_final.odb
+CHANGE_STAGE_rar_top  = base/4_cts.odb
+CHANGE_EXPECT_rar_part = 'u_ring_node/out_data?6?*'
+CHANGE_EXPECT_rar_top  = 'u_ring_node/out_data?3?*' 'u_ring_node/out_data?4?*'
+CHANGE_BLACKBOX_rar_top = --blackbox $(R10_FLOW)/rar_part/views/rar_part_typ.lib
+change_start = $(R10_FLOW)/$(1)/results/ihp-sg13g2/$(1)/$(CHANGE_STAGE_$(1))
+
+.PHONY: eco-change
+eco-change: eco-change-rar_part eco-change-rar_top
+
+eco-change-%:
+	mkdir -p build/eco/$*
+	$(PYTHON) eco/make_change.py --level $* --start $(call change_start,$*) \
+	  --synth build/flow/$*/results/ihp-sg13g2/$*/base/1_2_yosys.v $(CHANGE_BLACKBOX_$*) \
+	  --registers 'u_ring_node/out_data*' --expect $(CHANGE_EXPECT_$*) --work build/eco/$* --output build/eco/$*/change.json
+	openroad -python -no_splash -exit eco/odb_dump.py $(call change_start,$*) build/eco/$*/start.json
+	$(PYTHON) eco/pin_refs.py build/eco/$*/change.json build/eco/$*/start.json eco/$*.change.json
 
 # ----------------------------------------------------------------------------
 # Masks of release 1.1

@@ -177,9 +177,14 @@ $(R10)/COMMIT:
 	git -C $(ROOT) archive $(R10_COMMIT) | tar -x -C $(R10)
 	echo $(R10_COMMIT) > $@
 
-.PHONY: release-1.0
-release-1.0: $(R10)/COMMIT
-	$(MAKE) -C $(R10)/flow release NUM_CORES=$(NUM_CORES)
+.PHONY: release-1.0 release-1.0-part release-1.0-top
+release-1.0: release-1.0-part release-1.0-top
+
+release-1.0-part: $(R10)/COMMIT
+	$(MAKE) -C $(R10)/flow part-release NUM_CORES=$(NUM_CORES)
+
+release-1.0-top: release-1.0-part
+	$(MAKE) -C $(R10)/flow top-release NUM_CORES=$(NUM_CORES)
 
 # Release 1.1
 # The metal-only change of each level reads its change file and the level's
@@ -208,16 +213,19 @@ $(TOP_FINAL_DB): $(R10_TOP)/6_final.odb $(ROOT)/eco/rar_top.change.json $(METAL_
 
 # Both levels in order: release 1.0 where it is missing, the new RTL's
 # synthesis (for the equivalence proof), the partition's change, fill and
-# views, then the top's change on them.
-.PHONY: part-release top-release release
-part-release:
-	$(MAKE) release-1.0
-	$(MAKE) part-synth
-	$(MAKE) part-metal
-	$(MAKE) part-fill
-	$(MAKE) part-views
+# views, then the top's change on them. The partition's steps run beside
+# release 1.0's top, at a thread count of their own that stays the same
+# from run to run, since detailed routing follows it.
+PART_METAL_CORES ?= 4
 
-top-release:
+.PHONY: part-release top-release release
+part-release: release-1.0-part
+	$(MAKE) part-synth NUM_CORES=$(PART_METAL_CORES)
+	$(MAKE) part-metal NUM_CORES=$(PART_METAL_CORES)
+	$(MAKE) part-fill NUM_CORES=$(PART_METAL_CORES)
+	$(MAKE) part-views NUM_CORES=$(PART_METAL_CORES)
+
+top-release: release-1.0-top part-release
 	$(MAKE) top-synth
 	$(MAKE) top-metal
 	$(MAKE) top-fill

@@ -196,8 +196,16 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_eco_drc.rpt -verbose 1
 
-# No diode can be added, so an antenna violation stops the change.
+# Antennas
+# No diode can be added, so a violating net gets layer jumpers in its global
+# route and is routed again, and a violation that remains stops the change.
 check_antennas -report_file $::env(REPORTS_DIR)/6_metal_eco_antennas.log
+for {set round 0} {$round < 3 && [ant::antenna_violation_count] > 0} {incr round} {
+  utl::warn FLW 812 "[ant::antenna_violation_count] antenna violations, jumpers added in round $round"
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_eco_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/6_metal_eco_antennas.log
+}
 if {[ant::antenna_violation_count] > 0} {
   utl::error FLW 808 "[ant::antenna_violation_count] antenna violations on the changed nets"
 }
