@@ -70,7 +70,10 @@ foreach inst [$block getInsts] {
 
 # Metal fill
 # The flow's fill goes before routing and comes back afterwards, except
-# where it lies within FILL_CLEARANCE of a wire that the change rerouted.
+# where it lies closer to a wire that the change rerouted than the fill
+# rules' space to other metal (FILL_CONFIG), and never closer than
+# FILL_CLEARANCE. TopMetal1 fill needs 4.9 um there: kept at 1 um, one
+# shape broke TM1Fil.c (3.0 um) in run release-8.
 set fills {}
 foreach fill [$block getFills] {
   set rect [$fill getRect]
@@ -255,10 +258,20 @@ utl::info FLW 810 "[dict size $touched] nets touched and rerouted, [llength $rer
 # Metal fill back
 # ----------------------------------------------------------------------------
 
-set clearance [ord::microns_to_dbu $::env(FILL_CLEARANCE)]
+set handle [open $::env(FILL_CONFIG)]
+set fill_rules [dict get [json::json2dict [read $handle]] layers]
+close $handle
+proc fill_clearance {rules layer} {
+  set clearance $::env(FILL_CLEARANCE)
+  if {[dict exists $rules $layer non-opc space_to_non_fill]} {
+    set clearance [expr {max($clearance, [dict get $rules $layer non-opc space_to_non_fill])}]
+  }
+  return [ord::microns_to_dbu $clearance]
+}
 set keep_out [dict create]
 foreach shape $changed_shapes {
   lassign $shape layer x0 y0 x1 y1
+  set clearance [fill_clearance $fill_rules $layer]
   dict lappend keep_out $layer [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
 }
 set restored 0
