@@ -83,7 +83,8 @@ stage-dates:
 # list and the hand-off views are made next, before sign-off's --record
 # rewrites runs/signoff.csv, so that the manifest names a clean tree. Then
 # signoff judges the partition and the top, and the project's own checks
-# run. Every step after the build runs even after an earlier one failed, so
+# run. Each level's release bars (--release) are judged on the same
+# databases beside the next steps. Every step after the build runs even after an earlier one failed, so
 # that one run records every verdict, and build/signoff/summary.txt lists
 # them. The target fails unless every verdict is a pass, or OPEN with all
 # misses on the pending list.
@@ -97,6 +98,13 @@ SIGNOFF_ARGS   ?=
 define judge
 $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 echo "$(1): $$(tail -1 build/signoff/$(1).log)" > build/signoff/$(1).verdict
+endef
+
+# release_judge LEVEL THREADS: the release bars, on the same databases
+RELEASE_CORES ?= 4
+define release_judge
+$(SIGNOFF) run signoff/$(1).toml -j $(2) --release --out build/signoff/release-$(1) > build/signoff/release-$(1).log 2>&1; \
+echo "$(1) --release: $$(tail -1 build/signoff/release-$(1).log)" > build/signoff/release-$(1).verdict
 endef
 
 signoff: stage-dates
@@ -114,12 +122,16 @@ signoff: stage-dates
 	  echo "$$step: $$verdict" >> $(SIGNOFF_SUMMARY); \
 	done
 	$(call judge,rar_part,$(NUM_CORES))
-	$(call judge,rar_top,$(NUM_CORES))
-	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict >> $(SIGNOFF_SUMMARY)
+	{ $(call release_judge,rar_part,$(RELEASE_CORES)); } & \
+	$(call judge,rar_top,$(NUM_CORES)); \
+	{ $(call release_judge,rar_top,$(RELEASE_CORES)); } & \
 	for check in $(OWN_CHECKS) $(HANDOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$check: $$verdict" >> $(SIGNOFF_SUMMARY); \
-	done
+	  echo "$$check: $$verdict" >> build/signoff/own.verdict; \
+	done; \
+	wait
+	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict build/signoff/own.verdict \
+	  build/signoff/release-rar_part.verdict build/signoff/release-rar_top.verdict >> $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
 
