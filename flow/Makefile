@@ -205,7 +205,7 @@ endef
 part-metal: $(PART_FINAL_DB)
 top-metal: $(TOP_FINAL_DB)
 
-$(PART_FINAL_DB): $(R10_PART)/6_final.odb $(ROOT)/eco/rar_part.change.json $(METAL_SCRIPTS) | views
+$(PART_FINAL_DB): $(R10_PART)/6_final.odb $(ROOT)/eco/rar_part.change.json $(METAL_SCRIPTS) | views $(PART_FILL)
 	$(call metal_eco,$(PART),$(R10_PART),$(ROOT)/eco/rar_part.change.json)
 
 $(TOP_FINAL_DB): $(R10_TOP)/6_final.odb $(ROOT)/eco/rar_top.change.json $(METAL_SCRIPTS) $(PART_VIEWS)/6_final.gds | views $(PART_STUB)
