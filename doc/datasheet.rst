@@ -254,8 +254,8 @@ Every crossing between the two clocks uses one of the schemes below.
                                   ``clk``            synchronizers, holding register stable
    ``STATUS`` bits 0 to 4         ``clk`` to         two-stage synchronizers on levels
                                   ``ring_clk``
-   drop and slip counters         ``clk`` to         Gray-coded counters
-                                  ``ring_clk``
+   drop and slip counters, and    ``clk`` to         Gray-coded counters, the flags taken from the
+   their flags (release 1.1)      ``ring_clk``       synchronized counts
    resets                         asynchronous       two-stage reset synchronizer per domain
    ============================== ================== ==============================================
 
@@ -634,3 +634,52 @@ timing in every mode and corner, and the targets above. Not run were a
 stricter copy of the PDK's antenna deck on the top's GDS, any transient or
 dynamic drop analysis, and any timing of the SRAMs beyond the PDK's Liberty
 model, so the SRAM figures of section 14 remain estimates.
+
+17. Release 1.1
+---------------
+
+Release 1.1 adds the drop and slip flags of the interface specification,
+sections 7.2 and 7.3 (``STATUS`` bit 6 of each partition, ``TRACKER`` bits 3
+and 4 of the top). It was made as a metal-only change on release 1.0's final
+layouts, so the floorplan, cells, clock trees and power grid of sections 9
+to 15 hold unchanged.
+
+Each flag is an OR of its counter's synchronized Gray bits, gated by the
+register address and the ring node's read condition, and joined to the old
+read bit by an OR in front of the node's output register. The logic was
+mapped onto spare cells of the clusters nearest to it, as listed below.
+
+.. table:: Spare cells used by release 1.1
+
+   ========== ================ ========================================== ===================
+   Level      Clusters         Cells                                      Spare share (1.0)
+   ========== ================ ========================================== ===================
+   rar_part   8, 14            4 NOR2, 2 NAND3, 2 INV, 1 AND2, 1 OR2      2.07% (2.09%)
+   rar_top    0, 1, 3, 21      8 NOR2, 7 OR2, 2 NAND3, 2 INV              2.19% (2.23%)
+   ========== ================ ========================================== ===================
+
+The results of release 1.1 (run release-10) are listed below, with release
+1.0's for comparison.
+
+.. table:: Results of run release-10 (release 1.1) against release 1.0
+
+   ================================= ==================== ====================
+   Figure                            rar_part             rar_top
+   ================================= ==================== ====================
+   setup slack, slow corner          +0.284 ns (+0.284)   +0.056 ns (+0.058)
+   hold slack, fast corner           +0.033 ns (+0.033)   +0.079 ns (+0.079)
+   clock-pin slew                    93.2 ps (93.2)       37.4 ps (37.8)
+   power in the workload's window    76.57 mW (76.56)     342.9 mW (342.8)
+   static drop, worst rail           0.175% (0.175%)      0.76% (0.76%)
+   decap share of free sites         60.0% (60.0%)           53.7% (53.7%)
+   spare cells, share of cell area   2.07% (2.09%)           2.19% (2.23%)
+   cells added, removed or moved     0                    0
+   nets rerouted (sign-off's count)  27                   45
+   ================================= ==================== ====================
+
+The top's setup slack fell by 1.7 ps on the same path as in release 1.0,
+whose long net in the echo steering gained 0.3 fF of coupling from the new
+wires and fill around it. No layer below Metal1 changed. The partition's
+change alters Metal1 to Metal5 and Via1 to Via4, and the top's also alters
+TopVia1, TopMetal1, TopVia2 and TopMetal2, so a block of release 1.1 needs
+these thirteen masks anew.

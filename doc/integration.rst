@@ -27,7 +27,9 @@ and from that run's sign-off. The clock arrivals, keep-outs and densities were
 read from run release-4, which had the same outline, and were not measured
 again. Each figure names its run. Pin and tap placement is scripted in
 ``flow/scripts/top_pins.tcl`` and ``flow/scripts/top_taps.tcl``, so the
-positions carry over to later runs of the same outline.
+positions carry over to later runs of the same outline. Release 1.1 changed
+only metal and via layers (section 12.1), so the pins, taps and keep-outs
+of release 1.0 hold for it unchanged.
 
 2. Pins
 -------
@@ -219,6 +221,28 @@ core. Software must therefore program every setting again after a ring reset.
 After ``rst_n`` alone the block sends the settings again by itself, and no ring
 access is needed. Section 7.4 of the interface specification (Settings
 transfer) defines the transfer.
+
+6.3 Drop and slip flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, a host can see whether any echo was dropped or any frame
+slipped since ``rst_n`` by reading one register per node, without reading
+and comparing the counters. The flags are listed below. Each is high while
+its counter is not zero, is taken from the same synchronized count that a
+read of the counter returns, and is cleared by ``rst_n`` with the counter.
+
+.. table:: Drop and slip flags (release 1.1)
+
+   ============== ======== ===== ================= =====================================
+   Node           Register Bit   Flag              High while
+   ============== ======== ===== ================= =====================================
+   each partition 0xB      6     ``dropped``       ``RANGE_DROPS`` (0xC) is not zero
+   top (hop 0)    0x2      3     ``late_dropped``  ``LATE_DROPS`` (0x0) is not zero
+   top (hop 0)    0x2      4     ``slipped``       ``FRAME_SLIPS`` (0x1) is not zero
+   ============== ======== ===== ================= =====================================
+
+In release 1.0 these bits read as zero. Software that masks the other bits of
+``STATUS`` and ``TRACKER`` sees no other difference.
 
 7. Memory BIST
 --------------
@@ -502,3 +526,28 @@ The mode constraints name the register of each clock's mean arrival as the
 reference of the port delays, so they hold only for this layout. ``make
 ir-map`` draws the static drop of each rail from the last sign-off run, at
 1.25 times the workload's power.
+
+12.1 Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes only the metal and via layers of both levels, so the
+outline, pins, abstract, supply taps and keep-outs of release 1.0 still
+hold. The register change is described in section 6.3. The views of the
+partition compare with release 1.0's as listed below.
+
+.. table:: Partition views, release 1.1 against release 1.0
+
+   ============================ ==================================================================
+   View                         Change
+   ============================ ==================================================================
+   ``rar_part.lef``             unchanged
+   ``rar_part.sdc``             unchanged
+   ``rar_part.v``               10 spare cells joined to the read logic of ``STATUS``
+   ``rar_part_*.lib``           re-extracted; functional arcs within 1.7 ps (``ring_out_data``),
+                                the held test inputs ``scan_mode`` and ``scan_en`` within 16 ps
+   ``rar_part_*.spef``          re-extracted, with the new nets
+   ``rar_part.gds``             Metal1 to Metal5, their vias and their fill
+   ============================ ==================================================================
+
+The top's netlist, parasitics, timing models and GDS change in the same way,
+with 19 spare cells joined to the read logic of ``TRACKER``.

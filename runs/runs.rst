@@ -43,6 +43,11 @@ abstract are marked (est).
    release-6 rar_top    detailed route  \-         \-         \-        0        not run   5.0548 die   b0338dd
    release-7 rar_part   sign-off        +0.284     0          +0.033    0        0         1.0709 die   7ba6e53
    release-7 rar_top    sign-off        +0.058     0          +0.079    0        0         5.0548 die   7ba6e53
+   release-8 rar_part   sign-off        +0.284     0          +0.033    0        0         1.0709 die   bfe8836
+   release-8 rar_top    sign-off        +0.056     0          +0.079    0        1 TM1Fil  5.0548 die   bfe8836
+   release-9 rar_part   metal change    \-         \-         \-        \-       not run   1.0709 die   8882312
+   release-10 rar_part  sign-off        +0.284     0          +0.033    0        0         1.0709 die   b8af0d1
+   release-10 rar_top   sign-off        +0.056     0          +0.079    0        0         5.0548 die   b8af0d1
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

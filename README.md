@@ -10,79 +10,161 @@ placed four times under the top, `rar_top`.
 
 ![rar_top with its four partitions](runs/rar_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7ba6e53`. From it, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` ran in a clean worktree with an empty `build/` and no
-step by hand (run `release-7`, `runs/release-7.rst`, 04:51 to 07:57 UTC). Both
-levels are signed off, with nothing pending:
+Release 1.1 is commit `b8af0d1`. It adds three health flags to the register
+ring, as change request 14 (issue 14) asks: `STATUS` bit 6 (`dropped`) of
+every partition, and `TRACKER` bits 3 (`late_dropped`) and 4 (`slipped`) of
+the top, each high while its counter is not zero (`doc/interface.rst`
+sections 7.2 and 7.3). The change was made in metal alone on release 1.0's
+final layouts. The new logic at each level is made from spare cells that
+release 1.0 placed for such a change: 10 in the partition and 19 in the
+top, read from the committed change files `eco/rar_part.change.json` and
+`eco/rar_top.change.json`. No cell was added, removed, moved or resized.
+
+From commit `b8af0d1`, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran
+in a clean worktree as run `release-10` (`runs/release-10.rst`), from 20:35 to 21:52 UTC. It
+found release 1.0's databases built by the same make (section 1 of the
+record), applied both changes, judged both levels, and judged the release
+bars of both, with nothing pending:
 
 ```
-rar_part: SIGNOFF PASS rar_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-rar_top: SIGNOFF PASS rar_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+make signoff from b8af0d1, 2026-12-25 20:35 UTC
+masks: PASS
+handoff: PASS
+rar_part: SIGNOFF PASS rar_part: 30 passed; not applicable: rebuilt, levels, faults, record
+rar_top: SIGNOFF PASS rar_top: 31 passed; not applicable: rebuilt, faults, record
+check-four-state: PASS
+check-scan: PASS
+check-flat-timing: PASS
+check-targets: PASS
+cell-table: PASS
+ir-map: PASS
+rar_part --release: SIGNOFF PASS rar_part: 31 passed; not applicable: rebuilt, levels, faults
+rar_top --release: SIGNOFF PASS rar_top: 32 passed; not applicable: rebuilt, faults
 ```
 
-The project's own checks passed in the same run: four-state simulation,
-scan shift simulation of every chain, flat timing across the hierarchy in
-every mode and corner, and the targets that `signoff` does not measure. The
-cell table, the hand-off views (26 files with their manifest) and the top's
-drop maps were made at its end.
+Sign-off's `[frozen]` check compared each final layout with release 1.0's:
+base layers, pins, outline and clock tree are unchanged at both levels, and
+no cell was added, removed, resized or moved. It counts 27 nets rerouted in
+the partition and 45 at the top.
 
-`signoff run --release` on the same databases gave `SIGNOFF PASS rar_part:
-30 passed` and `SIGNOFF PASS rar_top: 31 passed`. Commits after `7ba6e53` change only
-the documents, the run records and the files under `runs/`.
+No layer below Metal1 differs between the filled GDS of release 1.0 and
+release 1.1 at either level (`make masks`, `scripts/mask_layers.py`). The
+partition changes Metal1 to Metal5 and Via1 to Via4. The top, which holds
+the partition, also changes the top metals, because nets that its change
+touched run there. These are the masks to order:
+
+| Level | Masks changed |
+|---|---|
+| rar_part | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 |
+| rar_top (the block) | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 |
+
+The project's own checks passed in the same run (four-state simulation, scan
+shift simulation of every chain, flat timing in every mode and corner, and
+the targets), and the mask list, the hand-off views with their manifest, the
+cell table and the drop maps were made. Commits after `b8af0d1`
+change only the documents, the run records and the files under `runs/`.
 
 The following items stay open. None of them is a signed-off target.
 
-- The top's setup margin is +0.058 ns at the slow corner. In the last ECO
-  round the first legalization of the design round still failed on 19 new
-  cells, and the second attempt moved a cell 137 um (`runs/release-7.rst`).
+- The top's setup margin stays thin. On its worst path, which the change
+  did not reroute, a net gained coupling from the new wires and fill around
+  it (`runs/release-8.rst`); the figure is in the table below.
+- The top's change reroutes nets that run on TopMetal1 and TopMetal2, so
+  release 1.1 changes thirteen masks, four of them the top metals and their
+  vias. A change that kept the touched nets' existing wires and routed the
+  new ones below TopMetal1 would change nine.
+- The bench is at sign-off's limit of twelve runs, so the new run
+  `counter_flags` took the place of the `drops` run, whose case it contains.
 - Top mutant 108 (a BIST start while an increment is pending) survives, as
   `doc/verification.rst` section 2.6 explains.
 - The SRAM figures rest on the PDK SRAM's timing model alone, and the
   integration notes mark them as estimates.
-- The hand-off manifest of run `release-7` names the tree `7ba6e53-dirty`,
-  because sign-off's `--record` had rewritten `runs/signoff.csv` in the
-  worktree before `make handoff` ran.
+- The requirements ask for an ECO's RTL and test changes as a patch in `eco/`
+  that make applies to a copy. Here the RTL and bench change in place, as
+  change request 14 asks, and release 1.0's database is rebuilt from the
+  files of its own commit instead, so that make still builds it.
+- Not run: the stricter copy of the PDK's antenna deck on the top's GDS, and
+  any transient or dynamic drop analysis.
+
+## Release 1.0
+
+Release 1.0 is commit `7ba6e53`, signed off by run `release-7`
+(`runs/release-7.rst`). It remains the base of every later release: its
+databases are the start of release 1.1's metal-only change.
+
+## Building each release
+
+Release 1.1 is built from this tree by
+
+```
+make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+```
+
+which first unpacks the files of commit `7ba6e53` under
+`build/release-1.0/` (by `git archive`) and builds release 1.0's databases
+there with release 1.0's own make, where they are missing. The unpacked
+files carry the commit's date, so a `build/` that already holds those
+stages reuses them. It then synthesizes the new RTL for the equivalence
+proof, applies the partition's change (`flow/scripts/metal_eco.tcl`) beside
+release 1.0's top, writes the partition's views, applies the top's change on
+them, and continues as described under Sign-off build. `make -C flow
+release-1.0` builds release 1.0's databases alone.
+
+Release 1.0 is built from its own commit, as its README describes:
+
+```
+git worktree add ../rar-1.0 7ba6e53
+make -C ../rar-1.0 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+```
+
+The change files are made again by `make eco-change`, which needs release
+1.0's databases and the new RTL's synthesis. `eco/make_change.py` compares
+the next state of the ring node's read registers in release 1.0's netlist
+with the new RTL's synthesized netlist, writes each changed bit as the old
+function OR a new term, maps the term onto the spare cells' masters and picks
+free spares near their pins. `eco/pin_refs.py` then names each existing net
+by its driving pin, which release 1.0's repair rounds keep.
 
 ## Targets and measured results
 
 Each target of the specification is listed with its measurement in run
-`release-7` at commit `7ba6e53`, unless a row names another source.
+`release-10` at commit `b8af0d1`, release 1.1.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 | release-7 (bench `workload`) | `7ba6e53` |
-| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-7 (bench `workload58`) | `7ba6e53` |
-| Partition size | about 17,000 cells | 17,499 synthesized, 21,416 placed | release-7 | `7ba6e53` |
-| Top size, own cells | about 12,000 cells | 18,728 synthesized, 22,241 placed | release-7 | `7ba6e53` |
-| Block size | about 80,000 placed cells | 107,905 placed (82,897 logic cells of all levels) | release-7 (cell table) | `7ba6e53` |
-| Partition starting utilization | 56% | 55.82% | release-7 (`2_outline.rpt`) | `7ba6e53` |
-| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1065.96 um (1,070,906 um2) | release-7 | `7ba6e53` |
-| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2419.20 um (5,054,773 um2), spine 241.92 um | release-7 | `7ba6e53` |
-| Channels between partitions | at most 40 um | 39.84 um | release-7 (own check) | `7ba6e53` |
-| Setup, partition, slow | at least 0 | +0.284 ns | release-7 | `7ba6e53` |
-| Hold, partition, fast | at least 0 | +0.033 ns | release-7 | `7ba6e53` |
-| Clock-pin slew, partition | at most 150 ps | 93.2 ps | release-7 | `7ba6e53` |
-| Setup, top, slow | at least 0 | +0.058 ns | release-7 | `7ba6e53` |
-| Hold, top, fast | at least 0 | +0.079 ns | release-7 | `7ba6e53` |
-| Clock-pin slew, top | at most 150 ps | 37.8 ps | release-7 | `7ba6e53` |
-| Static IR, partition | 0.6% | 0.175% at 76.56 mW (peak-workload window) | release-7 | `7ba6e53` |
-| Static IR, top | 1.0% | 0.76% at 342.8 mW for the block | release-7 | `7ba6e53` |
-| IR at 1.25 times peak power | 2% per rail, both levels added | 1.17% (VDD), 1.14% (VSS) | release-7 (own check) | `7ba6e53` |
-| Decap | at least 50% of free sites | 60.0% partition, 53.7% top | release-7 (own check) | `7ba6e53` |
-| Spare cells | 2% of cell area, every cell within 150 um | 2.09% and 2.23%, no cell over 150 um | release-7 (own check) | `7ba6e53` |
-| Antenna, slew, capacitance | none over | pass at both levels | release-7 | `7ba6e53` |
-| Placement | legal | pass at both levels | release-7 | `7ba6e53` |
-| DRC | no error | pass at both levels, the top with all four partitions placed | release-7 | `7ba6e53` |
-| LVS | no error | pass at both levels | release-7 | `7ba6e53` |
-| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-7 | `7ba6e53` |
-| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%, top 100% and 95% | release-7 | `7ba6e53` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches (partition), 99.4% and 97.9% (top) | release-7 | `7ba6e53` |
-| Flat timing across the hierarchy | no miss | none in any mode or corner, setup +0.058 ns, hold +0.035 ns | release-7 (own check) | `7ba6e53` |
+| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 | release-10 (bench `workload`) | `b8af0d1` |
+| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-10 (bench `workload58`) | `b8af0d1` |
+| Partition size | about 17,000 cells | 17,508 synthesized, 21,416 placed | release-10 | `b8af0d1` |
+| Top size, own cells | about 12,000 cells | 18,748 synthesized, 22,241 placed | release-10 | `b8af0d1` |
+| Block size | about 80,000 placed cells | 107,905 placed (82,933 logic cells of all levels in the new synthesis) | release-10 (cell table) | `b8af0d1` |
+| Partition starting utilization | 56% | 55.82% (release 1.0's floorplan) | release-10 (own check) | `b8af0d1` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1065.96 um (1,070,906 um2) | release-10 | `b8af0d1` |
+| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2419.20 um (5,054,773 um2), spine 241.92 um | release-10 | `b8af0d1` |
+| Channels between partitions | at most 40 um | 39.84 um | release-10 (own check) | `b8af0d1` |
+| Setup, partition, slow | at least 0 | +0.284 ns | release-10 | `b8af0d1` |
+| Hold, partition, fast | at least 0 | +0.033 ns | release-10 | `b8af0d1` |
+| Clock-pin slew, partition | at most 150 ps | 93.2 ps | release-10 | `b8af0d1` |
+| Setup, top, slow | at least 0 | +0.056 ns (release 1.0: +0.058 ns) | release-10 | `b8af0d1` |
+| Hold, top, fast | at least 0 | +0.079 ns | release-10 | `b8af0d1` |
+| Clock-pin slew, top | at most 150 ps | 37.4 ps | release-10 | `b8af0d1` |
+| Static IR, partition | 0.6% | 0.175% at 76.57 mW (peak-workload window) | release-10 | `b8af0d1` |
+| Static IR, top | 1.0% | 0.76% at 342.9 mW for the block | release-10 | `b8af0d1` |
+| IR at 1.25 times peak power | 2% per rail, both levels added | 1.17% (VDD), 1.14% (VSS) | release-10 (own check) | `b8af0d1` |
+| Decap | at least 50% of free sites | 60.0% partition, 53.7% top | release-10 (own check) | `b8af0d1` |
+| Spare cells | 2% of cell area, every cell within 150 um | 2.07% partition and 2.19% top after the change; largest distance of a cell to its nearest cluster 136.0 um and 133.0 um | release-10 (own check) | `b8af0d1` |
+| Antenna, slew, capacitance | none over | pass at both levels | release-10 | `b8af0d1` |
+| Placement | legal | pass at both levels | release-10 | `b8af0d1` |
+| DRC | no error | pass at both levels, the top with all four partitions placed | release-10 | `b8af0d1` |
+| LVS | no error | pass at both levels | release-10 | `b8af0d1` |
+| Memory BIST in gate simulation | passes | passes on both levels' final netlists, with the new run `counter_flags` | release-10 | `b8af0d1` |
+| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%, top 100% and 95% | release-10 | `b8af0d1` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-10 | `b8af0d1` |
+| Flat timing across the hierarchy | no miss | none in any mode or corner, setup +0.056 ns, hold +0.035 ns | release-10 (own check) | `b8af0d1` |
 
 The four-state simulation and the scan shift simulation of every chain (5
-in the partition, 25 at the top) passed in `release-7`. The cell table of
+in the partition, 25 at the top) passed in `release-10`. The cell table of
 both levels by class is in the datasheet, section 15.
 
 The partition's own layout is shown below.
@@ -95,7 +177,11 @@ The RTL was frozen at commit `fe56dc4` and changed once after it, at
 `1c8349d`, for the top's setup miss of run `release-4` (-0.129 ns through
 27 logic levels of the echo steering's group tracker). The tracker was
 made shallower and a close no longer costs a settling cycle, with every
-port's behaviour within `doc/interface.rst`. The RTL is frozen at `1c8349d`.
+port's behaviour within `doc/interface.rst`. It changed again at `0b054a2`,
+for change request 14 (issue 14, release 1.1): `STATUS` bit 6 of every
+partition and `TRACKER` bits 3 and 4 of the top flag a counter that is not
+zero (`doc/interface.rst` sections 7.2 and 7.3). Release 1.0 (`7ba6e53`)
+keeps the RTL of `1c8349d`. The RTL is frozen at `0b054a2`.
 
 ## Layout of the repository
 
@@ -138,18 +224,30 @@ levels. `.ci/run` installs what is missing and calls it.
 make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ```
 
-`make signoff` builds both levels from the RTL to their filled GDS (the
-partition's route, two ECO rounds, density fill and views written one corner
-per session; the top on those views, its two ECO rounds and fill). The first
-ECO round adds buffers for slew, capacitance, fanout and long nets, and the
-second sizes cells and adds hold buffers on a new extraction. It then runs
-`signoff` on `signoff/rar_part.toml` while the top is built and then on
-`signoff/rar_top.toml`, and runs the project's own checks: four-state
-simulation, scan shift simulation of every chain in the final netlists,
-flat timing across the hierarchy in every mode and corner, and the targets
-that `signoff` does not measure. It ends with the cell table of both levels
-(`make cell-table`), the hand-off views (`make handoff`) and the top's drop
-maps (`make ir-map`). Each verdict goes to `build/signoff/summary.txt`.
+`make signoff` builds both levels to their filled GDS. Release 1.0's
+databases come from its own commit, built by its own flow where they are
+missing: the partition's route, two ECO rounds, density fill and views
+written one corner per session, then the top on those views, its two ECO
+rounds and fill. Release 1.1's metal-only change then runs at each level on
+release 1.0's final database (`flow/scripts/metal_eco.tcl`). It joins the
+spare cells that the change file names, moves the changed registers' D pins
+to the new logic, routes only the nets that this touches, keeps the flow's
+metal fill except beside the new wires, and checks that no cell moved and no
+antenna rule broke. The flow's report, GDS and density fill follow, and the
+partition's views are written again. The partition's change runs beside
+release 1.0's top.
+
+The mask list (`make masks`) and the hand-off views (`make handoff`) are
+made next, before sign-off's `--record` rewrites `runs/signoff.csv`, so that
+the manifest names a clean tree. `signoff` then judges
+`signoff/rar_part.toml` and `signoff/rar_top.toml`, which prove each final
+netlist against the new RTL's synthesis and check base layers, pins, outline
+and clock tree against release 1.0 (`[frozen]`). The project's own checks
+follow: four-state simulation, scan shift simulation of every chain in the
+final netlists, flat timing across the hierarchy in every mode and corner,
+and the targets that `signoff` does not measure. It ends with the cell table
+of both levels (`make cell-table`) and the top's drop maps (`make ir-map`).
+Each verdict goes to `build/signoff/summary.txt`.
 
 Tracked files first take back the dates of their last recorded content
 (`scripts/stage_inputs.py`, record in `build/input_dates.json`), so a fresh
