@@ -566,7 +566,10 @@ The ``drops`` run that ``counter_flags`` replaces took 0.10 s with the
 previous testbench on the same RTL, so the bench grew by about 0.15 s. The
 surviving mutants are those of section 2.6. At the top, mutant 22 inverts a
 bit of the ``slipped`` reduction and is caught. Gate simulation repeats every
-run, ``counter_flags`` included, and was not run for these figures.
+run, ``counter_flags`` included, and was not run for these figures. In run
+release-10 (``runs/release-10.rst``) it passed on both levels' synthesized
+and final netlists, the final ones being release 1.0's with the metal-only
+change, and the bench, coverage and mutant figures there equal those above.
 
 The testbench was also built with the sign-off's Verilator options and
 release 1.0's ``rar_part_regs.sv`` and ``rar_top_regs.sv`` in place of the new
