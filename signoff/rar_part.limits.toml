@@ -40,3 +40,28 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "die_area_um2"
 max    = 1071000
+
+# Peak workload (full-sun background): the bench's workload run, from its
+# first echo to its last.
+[power]
+workload = "test=workload"
+from_ns  = "echo_from_ns"
+to_ns    = "echo_to_ns"
+
+# Energy of the standard cells over that window at most 85% of release
+# 1.1's (37.07 mW over 136,178 ns, about 5,048 nJ). The SRAMs stay within
+# 1% of release 1.1's energy (39.5 mW, about 5,379 nJ).
+[[goal]]
+figure = "cell_energy_nj"
+value  = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max    = 4290
+
+[[goal]]
+figure = "macro_energy_nj"
+value  = "macro_power_mw * workload_ns / 1000"
+max    = 5430
+
+# Setup margin kept at the slow corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.05

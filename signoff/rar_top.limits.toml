@@ -69,3 +69,23 @@ min    = 1600
 [[goal]]
 figure = "die_area_um2"
 max    = 5055000
+
+# Peak workload (full-sun background): the bench's workload run, from its
+# first echo to its last.
+[power]
+workload = "test=workload"
+from_ns  = "echo_from_ns"
+to_ns    = "echo_to_ns"
+
+# Energy of the top's own cells over that window at most 85% of release
+# 1.1's (36.59 mW over 136,178 ns, about 4,982 nJ). The partitions count
+# as macros here and meet their own goal.
+[[goal]]
+figure = "cell_energy_nj"
+value  = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max    = 4235
+
+# Setup margin kept at the slow corner
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.05
