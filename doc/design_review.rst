@@ -191,3 +191,117 @@ freeze. The cases below were found in closing the layout of the frozen RTL.
    |                        | read -0.301 ns (trials top-eco6 and      |          | resized cell is cleared, to be refilled  |                        |
    |                        | top-eco7, runs/release-6.rst).           |          | after.                                   |                        |
    +------------------------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+4. Power recovery
+-----------------
+
+Release 1.2 lowers the energy of each level's standard cells in the peak
+workload's window to 85% of release 1.1's. The levers below were weighed
+against the breakdown of release 1.1 from sign-off's power analysis in run
+release-10 (final netlists, extracted parasitics, the window's activity),
+read from its table of instance power. In the partition the standard cells
+draw 37.07 mW. Clock tree buffers take 20.0 mW of it and the 3,232 registers
+14.3 mW. The top's own cells draw 36.59 mW, of which the tree takes 16.8 mW
+and the registers 15.8 mW, 15.2 mW of those in the 2,665 registers of
+``u_echo_steer``. Combinational logic takes 1.8 mW in the partition and
+3.8 mW at the top.
+
+The tree builder chose ``sg13g2_buf_16`` for every tree buffer, 898 in the
+partition and 562 at the top, because the buffer list was left open and it
+takes the strongest. Their internal power alone is 13.3 and 10.7 mW. A leaf
+buffer drives at most eight clock pins, about 30 fF with its wire.
+
+The estimates of lever E1 come from the tree of release 1.0's placed
+partition, built again by the flow's tree step with the new settings and
+compared with release 1.0's own tree step under one vectorless analysis
+(typical corner, placement parasitics). Power at a stage before routing
+lacks the repair buffers and hold padding, so each lever is judged against
+release 1.1's figure at the same stage.
+
+.. list-table:: Levers weighed for release 1.2
+   :header-rows: 1
+   :widths: 14 30 14 16 14 12
+
+   * - Lever
+     - Breakdown and change
+     - Estimated saving
+     - Cost
+     - Test
+     - Decision
+   * - E1 Clock tree buffers
+     - Tree of ``sg13g2_buf_16`` throughout. The sinks' clusters get
+       ``sg13g2_buf_4``, the root and trunk ``sg13g2_buf_8``, and the
+       flow's own leaf and split buffers ``sg13g2_buf_4`` and
+       ``sg13g2_buf_8``.
+     - Tree 18.3 to 9.3 mW at the tree step in the partition, about
+       10 mW (1,360 nJ) in sign-off terms, and about 8 mW at the top
+     - Longer insertion delay. No setup miss and one hold endpoint before
+       repair, against 48 with release 1.0's tree.
+     - Sign-off's clock slew, timing and power
+     - Taken
+   * - E2 Top FIFO entries
+     - 1,800 entry registers of the four partition FIFOs draw 9.3 mW. Each
+       is reloaded through a hold multiplexer every cycle and written in
+       about 3% of cycles. One clock gate per entry (60 gates).
+     - About 9 mW in the registers and part of the tree below the gates
+     - 60 ``sg13g2_slgcp_1``, less the 1,800 hold multiplexers
+     - ``make check-gating`` against release 1.1's RTL, all bench runs,
+       scan shift simulation
+     - Taken
+   * - E3 Top staging registers
+     - The 360 registers that stage the lanes' words for each FIFO load
+       every cycle (2.6 mW). A FIFO reads them only in the cycle after a
+       write to it, so they load only then, behind one gate per FIFO.
+     - About 1.5 mW
+     - Four gates. The staged words are no longer equal to release 1.1's
+       between writes, so the proof is made at the outputs of
+       ``rar_echo_steer``.
+     - As E2
+     - Taken
+   * - E4 Partition registers that are idle or static
+     - Settings (222 registers, 0.61 mW), BIST (35, 0.21 mW), readout (56,
+       0.34 mW), peak picker (935, 5.0 mW), bank pipelines (808, 3.9 mW,
+       already behind three gates per bank)
+     - Below 1.2 mW for settings, BIST and readout. The peak picker's idle
+       share in the window was not measured.
+     - An RTL change in the partition, whose mutants stand at the bar of 26
+       of 30
+     - As E2
+     - Not taken. E1 alone brings the partition to about 3,700 nJ, 14%
+       under its goal.
+   * - E5 SRAM accesses and inputs
+     - Each SRAM's clock gate is open in 94% of the window's cycles
+       (GATE duty 0.94). SRAM energy counts toward no standard-cell goal.
+     - Input toggles while disabled are counted by ``make power-table``
+     - None
+     - ``make power-table``
+     - Not taken
+   * - E6 Data gating of wide datapaths
+     - Combinational logic is 1.8 mW in the partition and 3.8 mW at the top
+       in all.
+     - A fraction of those
+     - Gates in the compare tree and sums, on paths with little slack
+     - As E2
+     - Not taken
+   * - E7 Result merge
+     - ``u_result_merge`` has 71 registers drawing 0.38 mW.
+     - Below 0.4 mW
+     - An RTL change at the top's output
+     - As E2
+     - Not taken
+   * - E8 Flow power recovery and fanout buffers
+     - Placement's fanout buffers (``place*``) draw 0.35 mW in the
+       partition and 1.8 mW at the top. Combinational power is small.
+     - Below 1 mW at each level
+     - More repair iterations on a closed design
+     - Sign-off's timing and power
+     - Not taken
+
+The SRAM correction of case P1 is not a lever. The test port's strobes are
+gated with ``A_BIST_EN`` in ``rar_sram``, and each strobe net gets its own
+hold padding from the flow's padding step, which pads every driven SRAM input
+net.
+
+Every new clock gate is a ``rar_clock_gate`` whose test enable is
+``scan_mode``, as for the existing gates (case P5), so that in capture its
+registers are clocked like every other register.
