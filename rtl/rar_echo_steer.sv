@@ -5,6 +5,7 @@
 module rar_echo_steer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
 
   input  logic             echo0_valid,
   output logic             echo0_ready,
@@ -468,6 +469,9 @@ module rar_echo_steer (
     logic                         staged_second;
     logic                         staged_marker_first;
     logic                         staged_lane0_first;
+    logic                         stage_clk;
+    logic [STORE_DEPTH-1:0]       entry_first;
+    logic [STORE_DEPTH-1:0]       entry_write;
     logic [1:0]                   staged_count;
     logic [29:0]                  first_word;
     logic [29:0]                  candidate;
@@ -493,8 +497,17 @@ module rar_echo_steer (
     assign count_up2   = count + 5'd2;
     assign count_below = {count < 5'(FIFO_DEPTH - 3), count < 5'(FIFO_DEPTH - 2), count < 5'(FIFO_DEPTH - 1), count < 5'(FIFO_DEPTH)};
 
+    // The lanes' words are staged only for the FIFO that they are written to.
+    // A FIFO reads its staged words only in the cycle after such a write.
+    rar_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (write_first),
+      .test_enable (scan_mode),
+      .gated_clk   (stage_clk)
+    );
+
     rar_fifo_stage u_stage (
-      .clk           (clk),
+      .clk           (stage_clk),
       .lane_word     (lane_word),
       .marker_word   (marker_word),
       .staged_word   (staged_word),
@@ -548,13 +561,22 @@ module rar_echo_steer (
     assign output_load         = (!output_valid | pop) & ((stored != 4'd0) | staged_first);
     assign stored_kept         = stored + {2'b00, staged_count};
 
-    always_ff @(posedge clk) begin
-      for (int index = 0; index < STORE_DEPTH; index++) begin
-        if (staged_first && write_pointer == 4'(index)) begin
-          entry[index] <= first_word;
-        end else if (staged_second && write_pointer_plus1 == 4'(index)) begin
-          entry[index] <= staged_word[1];
-        end
+    // One clock gate per entry replaces the load multiplexers
+    for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_entry
+      logic entry_clk;
+
+      assign entry_first[index] = staged_first && write_pointer == 4'(index);
+      assign entry_write[index] = entry_first[index] || (staged_second && write_pointer_plus1 == 4'(index));
+
+      rar_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write[index]),
+        .test_enable (scan_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry[index] <= entry_first[index] ? first_word : staged_word[1];
       end
     end
 

@@ -18,6 +18,9 @@ module rar_sram (
 
   logic        sram_clk;
   logic [63:0] data_in;
+  logic        bist_access;
+  logic        bist_write;
+  logic        bist_read;
 
   // Bytes 3 and 7 hold no count, so their data and mask pins are tied low.
   localparam logic [63:0] BYTE_MASK = 64'h00FF_FFFF_00FF_FFFF;
@@ -32,8 +35,14 @@ module rar_sram (
     .gated_clk   (sram_clk)
   );
 
-  // Both ports share the address and strobe nets, so one set of hold delay
-  // cells serves both.
+  // The test port's strobes are active only in bist mode. The Liberty
+  // charges an access on each clock pin whose strobes are active, whatever
+  // A_BIST_EN selects, so strobes shared by both ports counted every
+  // functional access twice in power analysis.
+  assign bist_access = access & bist_enable;
+  assign bist_write  = write & bist_enable;
+  assign bist_read   = read & bist_enable;
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (sram_clk),
     .A_MEN       (access),
@@ -46,9 +55,9 @@ module rar_sram (
     .A_BM        (BYTE_MASK),
     .A_BIST_CLK  (sram_clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (access),
-    .A_BIST_WEN  (write),
-    .A_BIST_REN  (read),
+    .A_BIST_MEN  (bist_access),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (address),
     .A_BIST_DIN  ({64{bist_pattern}}),
     .A_BIST_BM   ({64{1'b1}})

@@ -83,6 +83,7 @@ module rar_top (
   rar_echo_steer u_echo_steer (
     .clk           (clk),
     .rst_n         (core_local_rst_n),
+    .scan_mode     (scan_mode),
     .echo0_valid   (echo0_valid),
     .echo0_ready   (echo0_ready),
     .echo0_data    (echo0_data),
