@@ -62,8 +62,17 @@ export TIE_SHARE_LOADS = 8
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder takes the strongest buffer of an open list, which gave a
+# tree of sg13g2_buf_16 throughout. A leaf drives at most eight clock pins,
+# so the sinks' clusters get sg13g2_buf_4 and the trunk sg13g2_buf_8.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export CTS_ROOT_CELL          = sg13g2_buf_8
+export CTS_LEAF_CELL          = sg13g2_buf_4
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf $(CTS_ROOT_CELL) \
+                                -sink_clustering_buffer $(CTS_LEAF_CELL)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 

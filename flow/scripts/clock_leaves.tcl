@@ -35,7 +35,7 @@ foreach net [$block getNets] {
   }
   set location [list [ord::dbu_to_microns [expr {$x / [llength $sinks]}]] [ord::dbu_to_microns [expr {$y / [llength $sinks]}]]]
   set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+  set buffer [insert_buffer -buffer_cell $::env(CTS_LEAF_CELL) -load_pins $pins -location $location \
     -buffer_name clkleaf_$leaves -net_name clkleaf_net_$leaves]
   [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
   incr leaves
@@ -69,7 +69,7 @@ foreach net [$block getNets] {
     }
     set location [list [ord::dbu_to_microns [expr {$x / [llength $members]}]] [ord::dbu_to_microns [expr {$y / [llength $members]}]]]
     set pins [lmap member $members {sta::find_pin "[[[lindex $member 0] getInst] getName]/[[[lindex $member 0] getMTerm] getName]"}]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
+    set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -load_pins $pins -location $location \
       -buffer_name clksplit_$splits -net_name clksplit_net_$splits]
     [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
     incr splits
