@@ -77,11 +77,9 @@ stage-dates:
 	mkdir -p build
 	$(PYTHON) scripts/stage_inputs.py build/input_dates.json
 
-# Both levels are built to their filled GDS: release 1.0 where its stages
-# are missing, then the metal-only change of release 1.1 on it, the
-# partition's beside release 1.0's top. The mask
-# list and the hand-off views are made next, before sign-off's --record
-# rewrites runs/signoff.csv, so that the manifest names a clean tree. Then
+# Both levels are built to their filled GDS, the partition first. The
+# hand-off views are made next, before sign-off's --record rewrites
+# runs/signoff.csv, so that the manifest names a clean tree. Then
 # signoff judges the partition and the top, and the project's own checks
 # run. Each level's release bars (--release) are judged on the same
 # databases beside the next steps. Every step after the build runs even after an earlier one failed, so
@@ -90,7 +88,7 @@ stage-dates:
 # misses on the pending list.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
-LAYOUT_STEPS    = masks handoff
+LAYOUT_STEPS    = handoff
 HANDOFF_STEPS   = cell-table ir-map
 SIGNOFF_ARGS   ?=
 
@@ -112,10 +110,7 @@ signoff: stage-dates
 	echo "make signoff from $$(git rev-parse --short HEAD), $$(date -u '+%Y-%m-%d %H:%M') UTC" > $(SIGNOFF_SUMMARY)
 	git status --short --untracked-files=no >> $(SIGNOFF_SUMMARY)
 	rm -f build/signoff/*.verdict
-	$(MAKE) -C flow release-1.0-part NUM_CORES=$(NUM_CORES)
-	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES) > build/signoff/part-release.log 2>&1 & part=$$!; \
-	$(MAKE) -C flow release-1.0-top NUM_CORES=$(NUM_CORES); top=$$?; \
-	wait $$part; part=$$?; tail -20 build/signoff/part-release.log; test $$top -eq 0 -a $$part -eq 0
+	$(MAKE) -C flow part-release NUM_CORES=$(NUM_CORES)
 	$(MAKE) -C flow top-release NUM_CORES=$(NUM_CORES)
 	for step in $(LAYOUT_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -134,63 +129,6 @@ signoff: stage-dates
 	  build/signoff/release-rar_part.verdict build/signoff/release-rar_top.verdict >> $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
-
-# ----------------------------------------------------------------------------
-# Change files of release 1.1
-# ----------------------------------------------------------------------------
-
-# Each level's change file comes from a comparison of the new RTL's
-# synthesized netlist with release 1.0's netlist at the ring node's read
-# registers, on the stage of release 1.0 named below. Its existing nets are
-# then named by their driving pins, which the repair rounds after that stage
-# keep. The files are committed, and this target makes them again.
-CHANGE_STAGE_rar_part = eco/6_final.odb
-CHANGE_STAGE_rar_top  = base/4_cts.odb
-CHANGE_EXPECT_rar_part = 'u_ring_node/out_data?6?*'
-CHANGE_EXPECT_rar_top  = 'u_ring_node/out_data?3?*' 'u_ring_node/out_data?4?*'
-CHANGE_BLACKBOX_rar_top = --blackbox $(R10_FLOW)/rar_part/views/rar_part_typ.lib
-change_start = $(R10_FLOW)/$(1)/results/ihp-sg13g2/$(1)/$(CHANGE_STAGE_$(1))
-
-.PHONY: eco-change
-eco-change: eco-change-rar_part eco-change-rar_top
-
-eco-change-%:
-	mkdir -p build/eco/$*
-	$(PYTHON) eco/make_change.py --level $* --start $(call change_start,$*) \
-	  --synth build/flow/$*/results/ihp-sg13g2/$*/base/1_2_yosys.v $(CHANGE_BLACKBOX_$*) \
-	  --registers 'u_ring_node/out_data*' --expect $(CHANGE_EXPECT_$*) --work build/eco/$* --output build/eco/$*/change.json
-	openroad -python -no_splash -exit eco/odb_dump.py $(call change_start,$*) build/eco/$*/start.json
-	$(PYTHON) eco/pin_refs.py build/eco/$*/change.json build/eco/$*/start.json eco/$*.change.json
-
-# ----------------------------------------------------------------------------
-# Masks of release 1.1
-# ----------------------------------------------------------------------------
-
-# The layers that differ between release 1.0's and release 1.1's filled GDS
-# are the masks to order. A layer below Metal1 among them fails the target.
-MASKS      = build/masks
-MASK_LYP   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-R10_GDS    = $(R10_FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco/6_final_fill.gds
-R11_GDS    = build/flow/$(1)/results/ihp-sg13g2/$(1)/metal/6_final_fill.gds
-mask_layers = klayout -b -r scripts/mask_layers.py -rd before=$(2) -rd after=$(3) -rd topcell=$(1) \
-                -rd lyp=$(MASK_LYP) -rd out=$(4)
-
-.PHONY: masks masks-bad
-masks:
-	mkdir -p $(MASKS)
-	failed=0; \
-	$(foreach level,$(LEVELS),$(call mask_layers,$(level),$(call R10_GDS,$(level)),$(call R11_GDS,$(level)),$(MASKS)/$(level).txt) || failed=1;) \
-	exit $$failed
-
-# The bad case adds one Activ box to a copy of the partition's GDS.
-masks-bad:
-	mkdir -p $(MASKS)/cases
-	klayout -b -r tests/cases/activ_added.py -rd input=$(call R10_GDS,rar_part) -rd output=$(MASKS)/cases/activ_added.gds
-	if $(call mask_layers,rar_part,$(call R10_GDS,rar_part),$(MASKS)/cases/activ_added.gds,$(MASKS)/cases/activ_added.txt); then \
-	  echo "mask_layers passed an added Activ box"; exit 1; \
-	fi
-	grep -q 'MASKS FAIL: layers below Metal1 differ: 1/0' $(MASKS)/cases/activ_added.txt
-	@echo "mask_layers failed the added Activ box, as it must"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -20,13 +20,8 @@ TOP  = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rar_top/config.mk WORK_HOME=$(BUILD)/r
 PART_RESULTS = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/base
 TOP_RESULTS  = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/base
 
-# Repair variants of the full flow, the last stage of release 1.0
-PART_ECO_DB     = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/eco/6_final.odb
-TOP_ECO_RESULTS = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco
-TOP_ECO_DB      = $(TOP_ECO_RESULTS)/6_final.odb
-
-# Final databases: the metal-only change of release 1.1 on release 1.0
-VIEW_VARIANT    = metal
+# Final databases: the repair variants of both levels
+VIEW_VARIANT    = eco
 PART_FINAL      = $(BUILD)/rar_part/results/ihp-sg13g2/rar_part/$(VIEW_VARIANT)
 PART_FINAL_DB   = $(PART_FINAL)/6_final.odb
 PART_FILLED     = $(PART_FINAL)/6_final_fill.gds
@@ -34,6 +29,8 @@ PART_VIEWS      = $(BUILD)/rar_part/views
 TOP_FINAL       = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/$(VIEW_VARIANT)
 TOP_FINAL_DB    = $(TOP_FINAL)/6_final.odb
 TOP_FILLED      = $(TOP_FINAL)/6_final_fill.gds
+PART_ECO_DB     = $(PART_FINAL_DB)
+TOP_ECO_DB      = $(TOP_FINAL_DB)
 
 # ----------------------------------------------------------------------------
 # SRAM views
@@ -169,8 +166,6 @@ $(TOP_FILLED): $(TOP_FINAL_DB) $(ROOT)/flow/scripts/density_fill.py
 # its stages already redoes none of them.
 R10_COMMIT = 7ba6e53ce5603ba54c044f2f4263d4d2c223b9e1
 R10        = $(ROOT)/build/release-1.0
-R10_PART   = $(R10)/build/flow/rar_part/results/ihp-sg13g2/rar_part/eco
-R10_TOP    = $(R10)/build/flow/rar_top/results/ihp-sg13g2/rar_top/eco
 
 $(R10)/COMMIT:
 	mkdir -p $(R10)
@@ -187,47 +182,37 @@ release-1.0-top: release-1.0-part
 	$(MAKE) -C $(R10)/flow top-release NUM_CORES=$(NUM_CORES)
 
 # Release 1.1
-# The metal-only change of each level reads its change file and the level's
-# final database of release 1.0, and is written as the 6_1_fill stage of
-# the metal variant, which the flow then reports and streams. The top's
-# change runs on the partition's new views and GDS.
-FILL_CLEARANCE ?= 1.0
-METAL_SCRIPTS   = $(ROOT)/flow/scripts/metal_eco.tcl
+# Release 1.1 is the metal-only change of release 1.0, built by the make of
+# its own commit. Its make unpacks release 1.0 with git, so release 1.0's
+# files are unpacked beside it here, since the unpacked tree is no git
+# checkout.
+R11_COMMIT = b8af0d1a98df4700aca8c9abae00bedd64159d26
+R11        = $(ROOT)/build/release-1.1
 
-# metal_eco LEVEL START CHANGE
-define metal_eco
-$(1) FLOW_VARIANT=$(VIEW_VARIANT) METAL_ECO_START=$(2)/6_final.odb METAL_ECO_SDC=$(2)/6_final.sdc \
-  METAL_ECO_CHANGE=$(3) FILL_CLEARANCE=$(FILL_CLEARANCE) run RUN_SCRIPT=$(METAL_SCRIPTS) RUN_LOG_NAME_STEM=6_0_metal_eco
-$(1) FLOW_VARIANT=$(VIEW_VARIANT) do-6_final.sdc do-6_report do-gds
-endef
+$(R11)/COMMIT:
+	mkdir -p $(R11)/build/release-1.0
+	git -C $(ROOT) archive $(R11_COMMIT) | tar -x -C $(R11)
+	git -C $(ROOT) archive $(R10_COMMIT) | tar -x -C $(R11)/build/release-1.0
+	echo $(R10_COMMIT) > $(R11)/build/release-1.0/COMMIT
+	echo $(R11_COMMIT) > $@
 
-.PHONY: part-metal top-metal
-part-metal: $(PART_FINAL_DB)
-top-metal: $(TOP_FINAL_DB)
+.PHONY: release-1.1
+release-1.1: $(R11)/COMMIT
+	$(MAKE) -C $(R11)/flow release NUM_CORES=$(NUM_CORES)
 
-$(PART_FINAL_DB): $(R10_PART)/6_final.odb $(ROOT)/eco/rar_part.change.json $(METAL_SCRIPTS) | views $(PART_FILL)
-	$(call metal_eco,$(PART),$(R10_PART),$(ROOT)/eco/rar_part.change.json)
-
-$(TOP_FINAL_DB): $(R10_TOP)/6_final.odb $(ROOT)/eco/rar_top.change.json $(METAL_SCRIPTS) $(PART_VIEWS)/6_final.gds | views $(PART_STUB)
-	$(call metal_eco,$(TOP),$(R10_TOP),$(ROOT)/eco/rar_top.change.json)
-
-# Both levels in order: release 1.0 where it is missing, the new RTL's
-# synthesis (for the equivalence proof), the partition's change, fill and
-# views, then the top's change on them. The partition's steps run beside
-# release 1.0's top, at a thread count of their own that stays the same
-# from run to run, since detailed routing follows it.
-PART_METAL_CORES ?= 4
-
+# Release 1.2
+# Both levels from RTL to their filled GDS, in order: the partition's
+# routing and repair, its views, then the top on those views.
 .PHONY: part-release top-release release
-part-release: release-1.0-part
-	$(MAKE) part-synth NUM_CORES=$(PART_METAL_CORES)
-	$(MAKE) part-metal NUM_CORES=$(PART_METAL_CORES)
-	$(MAKE) part-fill NUM_CORES=$(PART_METAL_CORES)
-	$(MAKE) part-views NUM_CORES=$(PART_METAL_CORES)
+part-release:
+	$(MAKE) part-route
+	$(MAKE) part-eco
+	$(MAKE) part-fill
+	$(MAKE) part-views
 
-top-release: release-1.0-top part-release
-	$(MAKE) top-synth
-	$(MAKE) top-metal
+top-release: part-release
+	$(MAKE) top-route
+	$(MAKE) top-eco
 	$(MAKE) top-fill
 
 release: part-release top-release

@@ -15,18 +15,14 @@ CHECK_MODES     = func shift bist
 CHECK_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Databases and sign-off runs
-# The final databases are the metal variants', and the top reads the
-# partition's views. The base folders hold the new RTL's synthesis. The
-# floorplan and the scan chains are release 1.0's, whose build lies under
-# R10_FLOW.
-R10_FLOW           = build/release-1.0/build/flow
+# The final databases are the repair variants', and the top reads the
+# partition's views.
 CHECK_PART_BASE    = build/flow/rar_part/results/ihp-sg13g2/rar_part/base
 CHECK_TOP_BASE     = build/flow/rar_top/results/ihp-sg13g2/rar_top/base
-CHECK_PART_START   = $(R10_FLOW)/rar_part/results/ihp-sg13g2/rar_part/base
-CHECK_PART_REPORTS = $(R10_FLOW)/rar_part/reports/ihp-sg13g2/rar_part/base
-CHECK_TOP_REPORTS  = $(R10_FLOW)/rar_top/reports/ihp-sg13g2/rar_top/base
-CHECK_PART_FINAL   = build/flow/rar_part/results/ihp-sg13g2/rar_part/metal
-CHECK_TOP_FINAL    = build/flow/rar_top/results/ihp-sg13g2/rar_top/metal
+CHECK_PART_REPORTS = build/flow/rar_part/reports/ihp-sg13g2/rar_part/base
+CHECK_TOP_REPORTS  = build/flow/rar_top/reports/ihp-sg13g2/rar_top/base
+CHECK_PART_FINAL   = build/flow/rar_part/results/ihp-sg13g2/rar_part/eco
+CHECK_TOP_FINAL    = build/flow/rar_top/results/ihp-sg13g2/rar_top/eco
 CHECK_PART_VIEWS   = build/flow/rar_part/views
 PART_DB           ?= $(CHECK_PART_FINAL)/6_final.odb
 TOP_DB            ?= $(CHECK_TOP_FINAL)/6_final.odb
@@ -163,7 +159,7 @@ TARGET_COMMON = TARGET_DECAP_PCT=$(TARGET_DECAP_PCT) TARGET_SPARE_PCT=$(TARGET_S
 # target_part DB: the partition's layout figures
 define target_part
 env TARGET_PART=layout TARGET_LEVEL=rar_part TARGET_DB=$(1) $(TARGET_COMMON) \
-  TARGET_SYNTH=$(CHECK_PART_START)/1_synth.odb TARGET_CONFIG=flow/rar_part/config.mk \
+  TARGET_SYNTH=$(CHECK_PART_BASE)/1_synth.odb TARGET_CONFIG=flow/rar_part/config.mk \
   TARGET_UTILIZATION_PCT=$(TARGET_UTILIZATION_PCT) TARGET_UTILIZATION_TOLERANCE=$(TARGET_UTILIZATION_TOLERANCE) \
   $(CHECK_OPENROAD) scripts/targets.tcl
 endef

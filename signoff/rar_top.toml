@@ -5,15 +5,12 @@
 include = "signoff/rar_top.limits.toml"
 design  = "design.json"
 
-# The layout is the metal variant's: release 1.0's final layout with the
-# metal-only change of release 1.1, on the partition's views of release 1.1.
-# The netlist that it is proved against is the new RTL's synthesis.
+# The layout is the eco variant's, which repairs the routed base design.
 [vars]
 flow      = "build/flow/rar_top/results/ihp-sg13g2/rar_top"
-variant   = "metal"
+variant   = "eco"
 partition = "build/flow/rar_part/views"
 stage     = "6_final"
-start     = "build/release-1.0/build/flow/rar_top/results/ihp-sg13g2/rar_top/eco/6_final.odb"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"
@@ -24,17 +21,6 @@ gds   = "$flow/$variant/6_final_fill.gds"
 # over 10,000 cells, and with them its deck ran over an hour.
 [decks]
 extra_rules = false
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# Release 1.1 changes only the metal and via layers of release 1.0's final
-# layout, which make rebuilds from the files of release 1.0's commit. The
-# new logic is wired from spare cells that were placed for it.
-[frozen]
-start = "$start"
-keep  = ["base_layers", "pins", "outline", "clock_tree"]
 
 # ----------------------------------------------------------------------------
 # Modes
