@@ -127,8 +127,12 @@ check-scan-bad:
 # ----------------------------------------------------------------------------
 
 # flat_timing MODE CORNER SDC REPORTS: one session
+FLAT_SETUP_MIN = 0.05
+FLAT_HOLD_MIN  = $(if $(findstring fast,$(1)),0.03,0.0)
+
 define flat_timing
 env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
+  FLAT_SETUP_MIN=$(FLAT_SETUP_MIN) FLAT_HOLD_MIN=$(call FLAT_HOLD_MIN,$(2)) \
   FLAT_LIBERTY="$(call stdcell_lib,$(2)) $(call sram_lib,$(2))" \
   FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PART_NETLIST=$(PART_SIGNOFF)/layout/final.v \
   FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef FLAT_PART_SPEF=$(PART_SIGNOFF)/parasitics/$(2).spef \

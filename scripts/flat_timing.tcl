@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Inputs
-foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_REPORTS} {
+foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBERTY FLAT_TOP_NETLIST FLAT_PART_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF FLAT_REPORTS FLAT_SETUP_MIN FLAT_HOLD_MIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FLAT FAIL: $name is not set"
     exit 1
@@ -124,6 +124,10 @@ if {[llength $missing]} {
 # Slack
 # ----------------------------------------------------------------------------
 
+# Margins of the power recovery: setup everywhere, hold at the fast corner
+set margin(setup) $::env(FLAT_SETUP_MIN)
+set margin(hold)  $::env(FLAT_HOLD_MIN)
+
 set failed 0
 set line $label
 foreach {check side} {setup max hold min} {
@@ -133,7 +137,7 @@ foreach {check side} {setup max hold min} {
     fail "no $check path was timed"
   }
   append line [format "  %s WNS %8.3f ns TNS %10.3f ns" $check [expr {$worst * 1e9}] [expr {$total * 1e9}]]
-  if {$worst < 0.0} {
+  if {$worst * 1e9 < $margin($check)} {
     incr failed
   }
   sta::redirect_file_begin [file join $::env(FLAT_REPORTS) $check.rpt]
