@@ -43,6 +43,12 @@ dict for {key pins} $loads {
   foreach cell [list $near $far] {
     [sta::sta_to_db_inst $cell] setDoNotTouch 1
   }
+
+  # Placement's repair stops on a net that it wants to buffer while one of
+  # its loads is a dont_touch cell (RSZ-3006, seen on the bist enable that
+  # also drives the test port's strobe gates), so the net into each chain
+  # is kept as it is until the tree is built.
+  [[[sta::sta_to_db_inst $far] findITerm A] getNet] setDoNotTouch 1
   dict incr count $sram
   incr index
 }
