@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 # Chains
 # The cell next to the SRAM is inserted first, then the one ahead of it.
 set count {}
+set chains {}
 set index 0
 dict for {key pins} $loads {
   lassign $key sram net
@@ -44,13 +45,17 @@ dict for {key pins} $loads {
     [sta::sta_to_db_inst $cell] setDoNotTouch 1
   }
 
-  # Placement's repair stops on a net that it wants to buffer while one of
-  # its loads is a dont_touch cell (RSZ-3006, seen on the bist enable that
-  # also drives the test port's strobe gates), so the net into each chain
-  # is kept as it is until the tree is built.
-  [[[sta::sta_to_db_inst $far] findITerm A] getNet] setDoNotTouch 1
+  lappend chains $far
   dict incr count $sram
   incr index
+}
+
+# Placement's repair stops on a net that it wants to buffer while one of
+# its loads is a dont_touch cell (RSZ-3006, seen on the bist enable that
+# also drives the test port's strobe gates), so the nets into the chains are
+# kept as they are until the tree is built.
+foreach far $chains {
+  [[[sta::sta_to_db_inst $far] findITerm A] getNet] setDoNotTouch 1
 }
 
 if {![dict size $count]} {
