@@ -25,7 +25,6 @@ foreach net [[ord::get_db_block] getNets] {
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *sram_hold_* [$inst getName]]} {
     $inst setDoNotTouch 0
-    [[$inst findITerm A] getNet] setDoNotTouch 0
   }
 }
 

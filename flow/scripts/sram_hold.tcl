@@ -44,19 +44,37 @@ dict for {key pins} $loads {
   foreach cell [list $near $far] {
     [sta::sta_to_db_inst $cell] setDoNotTouch 1
   }
-
-  lappend chains $far
+  dict lappend chains $net [sta::sta_to_db_inst $far]
   dict incr count $sram
   incr index
 }
 
-# Placement's repair stops on a net that it wants to buffer while one of
-# its loads is a dont_touch cell (RSZ-3006, seen on the bist enable that
-# also drives the test port's strobe gates), so the nets into the chains are
-# kept as they are until the tree is built.
-foreach far $chains {
-  [[[sta::sta_to_db_inst $far] findITerm A] getNet] setDoNotTouch 1
+# Shared nets
+# Placement's repair stops on a net that it wants to buffer while one of its
+# loads is a dont_touch cell (RSZ-3006). A net that feeds the chains of
+# several SRAMs runs across the partition, so each of its chains is fed
+# through a pair of inverters, which repair may buffer and size.
+set inverter [[ord::get_db] findMaster sg13g2_inv_1]
+set feeds 0
+dict for {net cells} $chains {
+  if {[llength $cells] < 2} continue
+  foreach far $cells {
+    set input  [$far findITerm A]
+    set shared [$input getNet]
+    set first  [odb::dbInst_create $block $inverter sram_hold_feed_${feeds}_first]
+    set second [odb::dbInst_create $block $inverter sram_hold_feed_${feeds}_second]
+    set inner  [odb::dbNet_create $block sram_hold_feed_${feeds}_inner]
+    set outer  [odb::dbNet_create $block sram_hold_feed_${feeds}]
+    $input disconnect
+    [$first findITerm A] connect $shared
+    [$first findITerm Y] connect $inner
+    [$second findITerm A] connect $inner
+    [$second findITerm Y] connect $outer
+    $input connect $outer
+    incr feeds
+  }
 }
+utl::info FLW 719 "$feeds chains on shared nets fed through an inverter pair"
 
 if {![dict size $count]} {
   utl::error FLW 706 "no driven $::env(SRAM_MASTER) input found for hold padding"
