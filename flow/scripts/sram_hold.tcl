@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 # The cell next to the SRAM is inserted first, then the one ahead of it.
 set count {}
 set chains {}
+set kept {}
 set index 0
 dict for {key pins} $loads {
   lassign $key sram net
@@ -41,9 +42,7 @@ dict for {key pins} $loads {
     -buffer_name sram_hold_${index}_near -net_name sram_hold_${index}_near]
   set far [insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [get_full_name $near]/A] \
     -buffer_name sram_hold_${index}_far -net_name sram_hold_${index}_far]
-  foreach cell [list $near $far] {
-    [sta::sta_to_db_inst $cell] setDoNotTouch 1
-  }
+  lappend kept [sta::sta_to_db_inst $near] [sta::sta_to_db_inst $far]
   dict lappend chains $net [sta::sta_to_db_inst $far]
   dict incr count $sram
   incr index
@@ -75,6 +74,10 @@ dict for {net cells} $chains {
   }
 }
 utl::info FLW 719 "$feeds chains on shared nets fed through an inverter pair"
+
+foreach cell $kept {
+  $cell setDoNotTouch 1
+}
 
 if {![dict size $count]} {
   utl::error FLW 706 "no driven $::env(SRAM_MASTER) input found for hold padding"
