@@ -89,7 +89,7 @@ stage-dates:
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 OWN_CHECKS      = check-four-state check-scan check-flat-timing check-targets
 LAYOUT_STEPS    = handoff
-HANDOFF_STEPS   = cell-table ir-map
+HANDOFF_STEPS   = cell-table ir-map power-table
 SIGNOFF_ARGS   ?=
 
 # judge LEVEL THREADS: one sign-off run and its verdict line

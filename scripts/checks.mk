@@ -53,10 +53,11 @@ TARGET_IR_SCALE              = 1.25
 .PHONY: check-flat-timing check-flat-timing-bad
 .PHONY: check-targets check-targets-layout check-targets-ir check-targets-clock-slew check-targets-bad
 .PHONY: placed-views
+.PHONY: power-table power-probe power-table-bad
 
-own-checks: check-four-state check-scan check-flat-timing check-targets
+own-checks: check-four-state check-scan check-flat-timing check-targets power-table
 
-own-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-targets-bad
+own-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-targets-bad power-table-bad
 
 # ----------------------------------------------------------------------------
 # Four-state simulation of the RTL
@@ -253,3 +254,96 @@ endef
 placed-views:
 	$(call placed_view,rar_part,$(PART_DB),$(call stdcell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C))
 	$(call placed_view,rar_top,$(TOP_DB),$(call stdcell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C))
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Each level's power analysis is set up again from its sign-off folder, and
+# its total must agree with sign-off's power_mw. The probe counts the
+# partition's SRAM accesses and input toggles in the bench's workload run on
+# the RTL of POWER_SOURCE, which must hold the RTL and bench that sign-off
+# judged.
+POWER_SIGNOFF      ?= build/signoff
+POWER_TABLE        ?= build/power_table
+POWER_SOURCE       ?= .
+POWER_JOBS         ?= 2
+POWER_CORNER        = typ_1p20V_25C
+POWER_TOLERANCE_PCT = 0.1
+POWER_PLUSARGS      = +test=workload +period_ns=7.299
+POWER_BENCH         = tb/rar_tb_ports.sv tb/rar_tb.sv
+POWER_OPENROAD      = openroad -no_init -no_splash -threads 1 -exit
+POWER_PROBE         = $(abspath $(POWER_TABLE))/probe
+POWER_SOURCE_ROOT   = $(abspath $(POWER_SOURCE))
+
+# Sign-off's bar on pins annotated from the workload's simulation
+POWER_ANNOTATED_PCT = 95
+
+# power_level SIGNOFF LEVEL WORK OPTIONS: one level's analysis and table
+define power_level
+{ env POWER_LEVEL=$(2) POWER_FOLDER=$(1)/$(2) POWER_CORNER=$(POWER_CORNER) POWER_OUT=$(3)/$(2) \
+    POWER_LIBERTY="$(call stdcell_lib,$(POWER_CORNER)) $$(ls $(1)/$(2)/power/macro*.lib 2> /dev/null)" \
+    $(POWER_OPENROAD) scripts/power_table.tcl > $(3)/$(2).log 2>&1 || { tail -5 $(3)/$(2).log; false; }; } && \
+  $(PYTHON) scripts/power_table.py --level $(2) --signoff $(1) --analysis $(3)/$(2) --out $(3)/$(2).txt \
+    --annotated-pct $(POWER_ANNOTATED_PCT) --tolerance-pct $(POWER_TOLERANCE_PCT) $(4)
+endef
+
+# The bench and its cases are used as they stand, and the probe is bound to
+# every rar_sram from a file of its own.
+power-probe:
+	rm -rf $(POWER_PROBE)
+	mkdir -p $(POWER_PROBE)
+	cd $(POWER_SOURCE_ROOT) && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-INITIALDLY -DFUNCTIONAL \
+	  --cc --main --exe --prefix Vbench --top-module rar_tb -o bench --Mdir $(POWER_PROBE)/obj \
+	  --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 \
+	  $(CHECK_MODELS) $$($(PYTHON) flow/scripts/design_files.py design.json) $(POWER_BENCH) $(CURDIR)/scripts/power_probe.sv \
+	  > $(POWER_PROBE)/build.log 2>&1 || { tail -20 $(POWER_PROBE)/build.log; exit 1; }
+	$(MAKE) -s -C $(POWER_PROBE)/obj -f Vbench.mk -j $(POWER_JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+	  >> $(POWER_PROBE)/build.log 2>&1 || { tail -20 $(POWER_PROBE)/build.log; exit 1; }
+	cd $(POWER_SOURCE_ROOT) && $(POWER_PROBE)/obj/bench +verilator+seed+1 $(POWER_PLUSARGS) > $(POWER_PROBE)/workload.log 2>&1 \
+	  || { tail -20 $(POWER_PROBE)/workload.log; exit 1; }
+	grep -v '^EDGE' $(POWER_PROBE)/workload.log | grep -e '^FIGURE' -e '^BENCH'
+
+# Both levels run, and the target fails if either failed. Each level's
+# groups are then set beside release 1.1's, whose tables are committed.
+POWER_BEFORE ?= runs/power-1.1
+
+power-table: power-probe
+	mkdir -p $(POWER_TABLE)
+	failed=0; \
+	{ $(call power_level,$(POWER_SIGNOFF),rar_part,$(POWER_TABLE),--probe-log $(POWER_PROBE)/workload.log --source $(POWER_SOURCE_ROOT)); } || failed=1; \
+	{ $(call power_level,$(POWER_SIGNOFF),rar_top,$(POWER_TABLE)); } || failed=1; \
+	for level in rar_part rar_top; do \
+	  $(PYTHON) scripts/power_compare.py --level $$level --before $(POWER_BEFORE)/$$level.txt --after $(POWER_TABLE)/$$level.txt \
+	    --before-name 1.1 --after-name new > $(POWER_TABLE)/$$level-compare.txt || { cat $(POWER_TABLE)/$$level-compare.txt; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The bad cases are copies of the partition's sign-off folder with one input
+# damaged: every tenth line of pin activity dropped, and sign-off's power_mw
+# raised by 0.5%. The other inputs are links to the real ones.
+POWER_BAD   = $(POWER_TABLE)/cases
+POWER_LINKS = layout parasitics power activity report.json
+
+power-table-bad:
+	rm -rf $(POWER_BAD)
+	for case in activity report; do \
+	  mkdir -p $(POWER_BAD)/$$case/signoff/rar_part; \
+	  for item in $(POWER_LINKS); do \
+	    ln -s $(abspath $(POWER_SIGNOFF))/rar_part/$$item $(POWER_BAD)/$$case/signoff/rar_part/$$item; \
+	  done; \
+	done
+	rm $(POWER_BAD)/activity/signoff/rar_part/activity $(POWER_BAD)/report/signoff/rar_part/report.json
+	mkdir -p $(POWER_BAD)/activity/signoff/rar_part/activity
+	awk '!(/^set "::so::activity/ && NR % 10 == 0)' $(POWER_SIGNOFF)/rar_part/activity/activity.tcl \
+	  > $(POWER_BAD)/activity/signoff/rar_part/activity/activity.tcl
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.005; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_SIGNOFF)/rar_part/report.json $(POWER_BAD)/report/signoff/rar_part/report.json
+	-{ $(call power_level,$(POWER_BAD)/activity/signoff,rar_part,$(POWER_BAD)/activity); } > $(POWER_BAD)/activity.log 2>&1
+	-{ $(call power_level,$(POWER_BAD)/report/signoff,rar_part,$(POWER_BAD)/report); } > $(POWER_BAD)/report.log 2>&1
+	grep -h 'POWER-TABLE' $(POWER_BAD)/activity.log $(POWER_BAD)/report.log
+	grep -q 'POWER-TABLE FAIL rar_part: .* pins annotated, sign-off requires' $(POWER_BAD)/activity.log
+	grep -q 'POWER-TABLE FAIL rar_part: total .* against sign-off' $(POWER_BAD)/report.log
+	! grep -q 'POWER-TABLE PASS' $(POWER_BAD)/activity.log $(POWER_BAD)/report.log
+	@echo "power_table failed the dropped activity and the raised power_mw, as it must"
