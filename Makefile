@@ -159,7 +159,7 @@ ir-map:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check model-test check-four-state check-four-state-bad bench mutants place-ci check-floorplan early
+ci: cases-check model-test check-four-state check-four-state-bad check-gating check-gating-bad bench mutants place-ci check-floorplan early
 
 include scripts/checks.mk
 

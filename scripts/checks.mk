@@ -54,10 +54,11 @@ TARGET_IR_SCALE              = 1.25
 .PHONY: check-targets check-targets-layout check-targets-ir check-targets-clock-slew check-targets-bad
 .PHONY: placed-views
 .PHONY: power-table power-probe power-table-bad
+.PHONY: check-gating check-gating-bad gating-copies
 
-own-checks: check-four-state check-scan check-flat-timing check-targets power-table
+own-checks: check-four-state check-scan check-flat-timing check-targets power-table check-gating
 
-own-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-targets-bad power-table-bad
+own-checks-bad: check-four-state-bad check-scan-bad check-flat-timing-bad check-targets-bad power-table-bad check-gating-bad
 
 # ----------------------------------------------------------------------------
 # Four-state simulation of the RTL
@@ -347,3 +348,134 @@ power-table-bad:
 	grep -q 'POWER-TABLE FAIL rar_part: total .* against sign-off' $(POWER_BAD)/report.log
 	! grep -q 'POWER-TABLE PASS' $(POWER_BAD)/activity.log $(POWER_BAD)/report.log
 	@echo "power_table failed the dropped activity and the raised power_mw, as it must"
+
+# ----------------------------------------------------------------------------
+# Units changed since release 1.1
+# ----------------------------------------------------------------------------
+
+# Every unit whose RTL changed since release 1.1 is proved against release
+# 1.1's RTL, from reset and cycle by cycle. Release 1.1's copies of the
+# changed files are committed, since CI may check out without history, and
+# the unchanged files are read from rtl/.
+GATING          = build/check-gating
+GATING_RELEASE  = b8af0d1
+GATING_COPIES   = tests/gating/release-1.1
+GATING_UNITS    = $(sort $(basename $(notdir $(wildcard $(GATING_COPIES)/*.sv))))
+GATING_LIBERTY  = $(call stdcell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C)
+GATING_OLD_RTL  = $(foreach file,$(CHECK_RTL),$(or $(wildcard $(CURDIR)/$(GATING_COPIES)/$(notdir $(file))),$(file)))
+GATING_WORK    ?= $(GATING)
+GATING_NEW_RTL ?= $(CHECK_RTL)
+
+# Proof of each unit
+# The SRAM macro and every clock gate of rar_sram are cut out, and rar_top
+# is cut at its instances and registers, so that both proofs observe every
+# pin. In rar_echo_steer the registers behind each clock gate become enable
+# registers, and the staged words, which release 1.2 loads only for a write,
+# are left unpaired.
+GATING_TASK_rar_sram           = sram
+GATING_TASK_rar_echo_steer     = echo_steer
+GATING_TASK_rar_top            = top
+GATING_CUT_rar_sram            = sg13g2_slgcp_1 $(CHECK_SRAM)
+GATING_CUT_rar_top             = rar_sync rar_echo_steer rar_result_merge rar_ring_node rar_top_regs rar_part
+GATING_REGISTERS_rar_top       = 1
+GATING_PAIRS_rar_echo_steer    = gating_echo_steer_pairs
+GATING_UNPAIRED_rar_echo_steer = g_fifo[*].staged_word g_fifo[*].staged_marker g_fifo[*].u_stage.*
+GATING_TIE_LOW_rar_echo_steer  = scan_mode
+
+# gating_read UNIT NAME FILES: one release of a unit, flattened
+define gating_read
+@echo "gating_read.tcl: $(1) as $(2)"
+@env GATING_TOP=$(1) GATING_NAME=$(2) GATING_FILES="$(3)" GATING_LIBERTY="$(GATING_LIBERTY)" GATING_CUT="$(GATING_CUT_$(1))" \
+  GATING_CUT_REGISTERS=$(or $(GATING_REGISTERS_$(1)),0) GATING_OUT=$(GATING_WORK)/$(1)/$(2)_clocks.il \
+  yosys -q -l $(GATING_WORK)/$(1)/$(2).log -c scripts/gating_read.tcl > /dev/null 2>&1 \
+  || { tail -20 $(GATING_WORK)/$(1)/$(2).log; exit 1; }
+$(PYTHON) scripts/gating_enables.py --top $(2) $(GATING_WORK)/$(1)/$(2)_clocks.il $(GATING_WORK)/$(1)/$(2).il
+endef
+
+# gating_pairs UNIT: both releases in one module, paired by name
+define gating_pairs
+@echo "gating_pairs.tcl: $(1)"
+@env GATING_WORK=$(GATING_WORK)/$(1) GATING_PAIRS=$(GATING_PAIRS_$(1)) GATING_TIE_LOW="$(GATING_TIE_LOW_$(1))" \
+  GATING_UNPAIRED="$(GATING_UNPAIRED_$(1))" yosys -q -l $(GATING_WORK)/$(1)/pairs.log -c scripts/gating_pairs.tcl > /dev/null 2>&1 \
+  || { tail -20 $(GATING_WORK)/$(1)/pairs.log; exit 1; }
+$(PYTHON) scripts/gating_pairs.py --top $(GATING_PAIRS_$(1)) $(GATING_WORK)/$(1)/equiv.il $(GATING_WORK)/$(1)/pairs.il
+endef
+
+# One unit. Anything but a proof, including sby's time-out of 600 s, fails.
+gating-proof-%:
+	@test -n "$(GATING_TASK_$*)" || { echo "GATING FAIL $*: no proof is set up for this unit"; exit 1; }
+	rm -rf $(GATING_WORK)/$*
+	mkdir -p $(GATING_WORK)/$*
+	$(call gating_read,$*,gold,$(GATING_OLD_RTL))
+	$(call gating_read,$*,gate,$(GATING_NEW_RTL))
+	$(if $(GATING_PAIRS_$*),$(call gating_pairs,$*))
+	-env GATING_WORK=$(abspath $(GATING_WORK))/$* GATING_SCRIPTS=$(CURDIR)/scripts \
+	  sby -f -d $(GATING_WORK)/$*/proof scripts/gating.sby $(GATING_TASK_$*) > $(GATING_WORK)/$*/proof.log 2>&1
+	@status=$$(sed -n 's/.* DONE (\([A-Z]*\),.*/\1/p' $(GATING_WORK)/$*/proof.log); \
+	seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\))$$/\1/p' $(GATING_WORK)/$*/proof.log); \
+	grep -h 'failed assertion\|Reached TIMEOUT\|ERROR' $(GATING_WORK)/$*/proof.log; \
+	if [ "$$status" = PASS ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "GATING $$verdict $*: sby $${status:-gave no status} after $${seconds:-?} s" | tee $(GATING_WORK)/$*/verdict.txt; \
+	test $$verdict = PASS
+
+# Every unit runs, and the target fails if any failed. With release 1.1's
+# commit at hand, the changed files and their copies must match it.
+check-gating:
+	@test -n "$(GATING_UNITS)" || { echo "GATING FAIL: no release 1.1 files in $(GATING_COPIES)"; exit 1; }
+	mkdir -p $(GATING)
+	failed=0; \
+	if git cat-file -e $(GATING_RELEASE)^{commit} 2> /dev/null; then \
+	  changed=$$(git diff --name-only $(GATING_RELEASE) -- rtl | sed 's|^rtl/||; s|\.sv$$||' | sort | xargs); \
+	  echo "GATING: changed since release 1.1: $$changed"; \
+	  if [ "$$changed" != "$(GATING_UNITS)" ]; then \
+	    echo "GATING FAIL: copies in $(GATING_COPIES): $(GATING_UNITS)"; failed=1; \
+	  fi; \
+	  for unit in $(GATING_UNITS); do \
+	    git show $(GATING_RELEASE):rtl/$$unit.sv > $(GATING)/$$unit.release.sv; \
+	    tail -n +2 $(GATING_COPIES)/$$unit.sv | cmp -s - $(GATING)/$$unit.release.sv \
+	      || { echo "GATING FAIL: $(GATING_COPIES)/$$unit.sv is not release 1.1's"; failed=1; }; \
+	  done; \
+	else \
+	  echo "GATING: release 1.1's commit is not in this checkout, so the units are the copies in $(GATING_COPIES)"; \
+	fi; \
+	for unit in $(GATING_UNITS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-proof-$$unit || failed=1; \
+	done; \
+	cat $(addprefix $(GATING)/,$(addsuffix /verdict.txt,$(GATING_UNITS))) > $(GATING)/summary.txt 2> /dev/null; \
+	exit $$failed
+
+# The bad cases are copies of the RTL with one wrong enable each: a FIFO
+# entry's gate that misses the cycle's second write, and the test port's
+# access strobe without bist_enable.
+GATING_BAD = $(GATING)/bad
+
+check-gating-bad:
+	rm -rf $(GATING_BAD)
+	mkdir -p $(GATING_BAD)
+	cp -r rtl $(GATING_BAD)/rtl
+	for patch in tests/gating/*.patch; do patch -s -p1 -d $(GATING_BAD) < $$patch || exit 1; done
+	for unit in rar_echo_steer rar_sram; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-proof-$$unit GATING_WORK=$(GATING_BAD) \
+	    GATING_NEW_RTL="$(patsubst $(CURDIR)/%,$(CURDIR)/$(GATING_BAD)/%,$(CHECK_RTL))"; \
+	done; true
+	grep -q 'GATING FAIL rar_echo_steer: sby FAIL' $(GATING_BAD)/rar_echo_steer/verdict.txt
+	grep -q 'failed assertion .*equal\.g_fifo\[[0-3]\]\.entry' $(GATING_BAD)/rar_echo_steer/proof.log
+	grep -q 'GATING FAIL rar_sram: sby FAIL' $(GATING_BAD)/rar_sram/verdict.txt
+	grep -q 'failed assertion gating_sram_miter\.sram_strobes_low_outside_bist' $(GATING_BAD)/rar_sram/proof.log
+	@echo "check-gating failed both wrong enables, as it must"
+
+# ----------------------------------------------------------------------------
+# Release 1.1's changed files
+# ----------------------------------------------------------------------------
+
+# Every RTL file that differs from release 1.1's commit is copied as it
+# stood in that commit, below a header line that names its source.
+gating-copies:
+	git cat-file -e $(GATING_RELEASE)^{commit}
+	rm -rf $(GATING_COPIES)
+	mkdir -p $(GATING_COPIES)
+	for file in $$(git diff --name-only $(GATING_RELEASE) -- rtl); do \
+	  { echo "// Generated by make gating-copies from $$file of release 1.1 (commit $(GATING_RELEASE)); do not edit"; \
+	    git show $(GATING_RELEASE):$$file; } > $(GATING_COPIES)/$$(basename $$file) || exit 1; \
+	done
+	ls $(GATING_COPIES)

@@ -85,6 +85,12 @@ export PLACE_DENSITY              = 0.62
 # 0.59 ns there and had 0.005 ns of hold left.
 export SETUP_SLACK_MARGIN         = 0.30
 export HOLD_SLACK_MARGIN          = 0.06
+
+# The spine is 86% full after the tree, and legalization after the repair at
+# global route failed on two FIFO registers at its west end (DPL-0036 in
+# run release-11). The top is repaired on the routed database instead, by
+# the repair rounds, whose legalization falls back cell by cell.
+export SKIP_INCREMENTAL_REPAIR    = 1
 export CAP_MARGIN                 = 20
 export SLEW_MARGIN                = 20
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_SCRIPTS)/global_place_post.tcl
