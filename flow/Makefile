@@ -86,20 +86,24 @@ part-final: views $(PART_FILL)
 # A round repairs the routed database of the variant before it with that
 # database's own extraction, and writes the 5_route stage of its own
 # variant. The first round (eco1 from the base flow) adds buffers for slew,
-# capacitance, fanout and long nets. The second (eco from eco1) reads a new
+# capacitance, fanout and long nets. The second (eco2 from eco1) reads a new
 # extraction that includes them, and only sizes cells and adds hold buffers:
 # nets that a round cuts have no parasitics in its own timing, and a
 # fan-out buffer that the first round had sized on such a net alone
-# (sg13g2_buf_1 into 315 fF) left sign-off's setup at -0.50 ns.
+# (sg13g2_buf_1 into 315 fF) left sign-off's setup at -0.50 ns. A third
+# round (eco from eco2) sizes again on an extraction with the hold buffers
+# of the second: in run release-11 one of them, on the partition's
+# echo_valid input, left sign-off's setup at -0.059 ns.
 ECO_HOLD_MARGIN   ?= 0.05
 ECO_SETUP_MARGIN  ?= 0.05
 ECO_LONG_NET      ?= 80
 ECO_LONG_NET_SLACK ?= 0.25
 ECO_LONG_NET_CELL ?= sg13g2_buf_4
 ECO_DESIGN_MARGIN ?= 35
+ECO_MAX_MOVE      ?= 30
 ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_LONG_NET=$(ECO_LONG_NET) \
                ECO_LONG_NET_SLACK=$(ECO_LONG_NET_SLACK) ECO_LONG_NET_CELL=$(ECO_LONG_NET_CELL) \
-               ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN)
+               ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_MOVE=$(ECO_MAX_MOVE)
 
 # eco_round LEVEL FROM TO STEP: metal fill of the round before, extraction, repair
 define eco_round
@@ -115,7 +119,8 @@ part-eco: $(PART_ECO_DB)
 
 $(PART_ECO_DB): $(PART_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(PART_FILL)
 	$(call eco_round,$(PART),base,eco1,design)
-	$(call eco_round,$(PART),eco1,eco,timing)
+	$(call eco_round,$(PART),eco1,eco2,timing)
+	$(call eco_round,$(PART),eco2,eco,timing)
 	$(PART) FLOW_VARIANT=eco do-finish do-gds
 
 # Views of the routed partition
@@ -280,7 +285,8 @@ top-eco: $(TOP_ECO_DB)
 
 $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)/*.lib $(TOP_BLOCK)/6_final.gds) | views $(PART_STUB)
 	$(call eco_round,$(TOP),base,eco1,design)
-	$(call eco_round,$(TOP),eco1,eco,timing)
+	$(call eco_round,$(TOP),eco1,eco2,timing)
+	$(call eco_round,$(TOP),eco2,eco,timing)
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Partition boundary

@@ -300,10 +300,32 @@ proc restore_locations {block start} {
   }
   return $restored
 }
+# A legalization that succeeds can still carry a resized cell far away, when
+# the locked cells around it leave no room: in run release-11 a register
+# upsized by the design round went 454 um from its clock leaf, whose slew
+# then read 246 ps. Such an attempt counts as failed.
+proc far_moves {block start limit} {
+  set far 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [$inst getPlacementStatus] eq "LOCKED"} continue
+    lassign [dict get $start $name] x y
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x) + abs($y1 - $y) > $limit} {
+      incr far
+    }
+  }
+  return $far
+}
+set move_limit [ord::microns_to_dbu $::env(ECO_MAX_MOVE)]
 foreach {reach_um clear_um} {20.0 20.0 60.0 20.0} {
   if {![catch {detailed_placement}]} {
-    set placed 1
-    break
+    set far [far_moves $block $start $move_limit]
+    if {$far == 0} {
+      set placed 1
+      break
+    }
+    utl::warn FLW 987 "legalization moved $far cells over $::env(ECO_MAX_MOVE) um"
   }
   set placed 0
   set restored [restore_locations $block $start]
