@@ -683,3 +683,80 @@ wires and fill around it. No layer below Metal1 changed. The partition's
 change alters Metal1 to Metal5 and Via1 to Via4, and the top's also alters
 TopVia1, TopMetal1, TopVia2 and TopMetal2, so a block of release 1.1 needs
 these thirteen masks anew.
+
+18. Power recovery (release 1.2)
+--------------------------------
+
+Release 1.2 lowers the energy of the standard cells in the peak workload's
+window, from its first echo to its last (136,178 ns), at the same function,
+rates, outline, pins and taps. The goals are at most 4,290 nJ in the
+partition and 4,235 nJ in the top's own cells, 85% of release 1.1's, with
+setup slack of at least +0.05 ns at the slow corner at both levels.
+
+18.1 Breakdown of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-table`` splits sign-off's power analysis of each level by group,
+unit, register, clock gate and SRAM pin. Its tables of release 1.1 (run
+release-10) are committed under ``runs/power-1.1``, and their main groups are
+listed below.
+
+.. table:: Power of release 1.1 in the workload's window (run release-10)
+
+   ====================================== ============ ============
+   Group                                  rar_part     rar_top
+   ====================================== ============ ============
+   clock tree buffers and inverters       20.84 mW     17.01 mW
+   clock gates                            0.19 mW      none
+   register clock pins                    12.33 mW     14.24 mW
+   register internals and outputs         1.94 mW      1.55 mW
+   combinational logic                    1.05 mW      1.55 mW
+   repair and port buffers, hold padding  0.73 mW      2.24 mW
+   standard cells                         37.09 mW     36.59 mW
+   standard cells, energy                 5,050 nJ     4,982 nJ
+   ====================================== ============ ============
+
+The tree builder had taken ``sg13g2_buf_16`` for every tree buffer, whose
+internal power alone was 13.3 mW in the partition and 10.7 mW at the top.
+At the top, the 1,800 registers of the four FIFOs' stored entries drew
+9.3 mW, each reloaded through a hold multiplexer in every cycle while it is
+written in about 3% of them, and the 360 registers that stage the lanes'
+words for the FIFOs drew 2.6 mW.
+
+18.2 Changes
+~~~~~~~~~~~~
+
+Three changes were made, chosen from the breakdown as section 4 of the
+design review describes.
+
+* The clock trees of both levels are built of ``sg13g2_buf_4`` at the leaves
+  and ``sg13g2_buf_8`` above them.
+* Each stored FIFO entry at the top is clocked through its own clock gate,
+  enabled in the cycle that writes it (60 gates).
+* Each FIFO's staging registers load only in the cycle after a write to that
+  FIFO, behind one gate per FIFO (4 gates).
+
+Every new gate is an ``sg13g2_slgcp_1`` with ``scan_mode`` on its test
+enable, like the gates of section 7.2.
+
+18.3 SRAM power
+~~~~~~~~~~~~~~~
+
+Both ports of each SRAM are clocked from one gated net. Up to release 1.1
+the test port's strobes were tied to the functional ones, and the SRAM's
+Liberty charges an access on every clock pin whose strobes are active
+without reading ``A_BIST_EN``. Each functional access was therefore charged
+twice: 19.56 mW on ``A_CLK`` and 19.56 mW on ``A_BIST_CLK`` of each
+partition's four SRAMs in run release-10. From release 1.2 the test port's
+strobes are active only in bist mode, and the analysis charges
+``A_CLK`` alone (19.92 mW for the four SRAMs of a partition in the trial run
+release-11). This corrects the analysis. The SRAMs perform the same accesses
+as before, so it is not a saving, and the energy goals leave the SRAMs out.
+
+The breakdown also counts the accesses in the window. Banks 0 to 2 read in
+47.0% of cycles and write in another 47.0%, and bank 3 reads and writes in
+40.3% of cycles each. At the Liberty's 49.6 pJ
+per read and 63.4 pJ per write this is 28.1 mW for a partition's four SRAMs.
+The analysis reads less than that, because it weighs each strobe condition
+of the Liberty's tables as if the strobes were independent, so the SRAM
+figure remains an estimate.

@@ -305,3 +305,51 @@ net.
 Every new clock gate is a ``rar_clock_gate`` whose test enable is
 ``scan_mode``, as for the existing gates (case P5), so that in capture its
 registers are clocked like every other register.
+
+The new gates and their test pins are listed below. No gate was added in the
+partition.
+
+.. table:: Clock gates added in release 1.2
+
+   ================================================ ===== ============= ==========================
+   Instance                                         Count Enable        Test enable
+   ================================================ ===== ============= ==========================
+   ``u_echo_steer/g_fifo[p].g_entry[e].u_gate``     60    entry write   ``scan_mode``
+   ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
+   ================================================ ===== ============= ==========================
+
+The trial builds of release 1.2 found the faults below in the flow. Each was
+fixed before the next build. Runs release-11 and release-12 are recorded in
+``runs/release-11.rst``.
+
+.. list-table:: Faults found in the trial builds of release 1.2
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Failing case
+     - Fix
+   * - F1 Placement's repair stops on the SRAM hold chains
+     - The bist enable also drives the test port's new strobe gates, so
+       timing-driven placement buffered it and stopped on a dont_touch
+       hold cell among its loads (RSZ-3006).
+     - A net that feeds the hold chains of several SRAMs feeds each chain
+       through a pair of inverters, which repair may buffer. Keeping the
+       nets themselves from repair stopped the resizer elsewhere (RSZ-3017,
+       ODB-0373).
+   * - F2 Legalization fails at the top's global route
+     - The spine is 86% full after the tree, and after the repair at global
+       route two FIFO registers at its west end found no room (DPL-0036).
+     - The top skips the repair at global route and is repaired on the
+       routed database by the repair rounds.
+   * - F3 A hold buffer breaks an input's setup
+     - The second repair round put a delay cell on the partition's
+       ``echo_valid`` input for hold, and sign-off read setup at -0.059 ns
+       on its path, which the round had judged without the new wires.
+     - A third round sizes again on an extraction with the hold buffers.
+   * - F4 A resized register leaves its clock leaf
+     - The design round upsized ``u_readout/step[6]``, and the legalizer
+       put it 454 um from its place, at the end of a clock leaf whose slew
+       then read 246 ps at the typical corner (limit 150 ps).
+     - A legalization that moves any cell more than 30 um counts as failed
+       and is repeated with the neighbours freed.

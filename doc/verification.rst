@@ -575,3 +575,60 @@ The testbench was also built with the sign-off's Verilator options and
 release 1.0's ``rar_part_regs.sv`` and ``rar_top_regs.sv`` in place of the new
 ones. There ``counter_flags`` fails at the end of ``flag_slip``, where
 ``TRACKER`` reads 0x02 and 0x12 is expected.
+
+2.8 Release 1.2
+~~~~~~~~~~~~~~~
+
+The bench, its 60 case files and the twelve runs are those of release 1.1
+and are locked. On the RTL of release 1.2 (``440dda1``) every run passes at
+both levels with the rates of release 1.1, 1,756 and 1,602 echoes per 1,000
+cycles. The figures below come from ``signoff run ... --only
+lock,design,bench,coverage`` and ``--only mutants`` at each level on that RTL.
+
+.. table:: Testbench results of release 1.2
+
+   ============================== ======================= =======================
+   Figure                         rar_part                rar_top
+   ============================== ======================= =======================
+   runs passed                    12 of 12                12 of 12
+   simulation time of all runs    10.6 s                  11.7 s
+   line coverage                  99.4%                   99.4%
+   branch coverage                98.7%                   98.4%
+   mutants caught, all modules    27 of 30                30 of 30
+   mutants caught, control logic  18 of 20                19 of 20
+   ============================== ======================= =======================
+
+The survivors are mutants 13, 23, 27, 94 and 99 of the partition and 108 of
+the top, as in section 2.6. Partition mutant 12 of section 2.6 is caught on
+this RTL, which was not traced further. None of the survivors lies in a new
+enable, so no bench change is proposed for them.
+
+The bench cannot see a clock gate's enable that is wrong by a cycle in a bin
+that no case uses (case P3 of the plan's review). ``make check-gating`` in
+CI therefore proves each unit changed since release 1.1 against release 1.1's
+RTL, whose files are committed under ``tests/gating/release-1.1``. The proofs
+are PDR proofs by SymbiYosys, from reset and cycle by cycle.
+
+.. table:: Proofs of the units changed since release 1.1
+
+   ================== ============================================================== ==========
+   Unit               Property                                                       Time
+   ================== ============================================================== ==========
+   ``rar_echo_steer`` every output and every register of the same name equal, with   131-213 s
+                      ``scan_mode`` low and each gated register rewritten as an
+                      enable register on the gate's enable (64 gates, 2,160 bits);
+                      the staged words, which now load only for a write, unpaired
+   ``rar_sram``       every macro pin equal but the test port's strobes, which equal  under 1 s
+                      release 1.1's in bist mode and are low outside it
+   ``rar_top``        every output and cut pin equal, the new ``scan_mode`` pin of    under 1 s
+                      ``u_echo_steer`` equal to the port
+   ================== ============================================================== ==========
+
+``make check-gating-bad`` plants two wrong enables in copies of the RTL: an
+entry gate without its second-write term, which fails at step 11, and a test
+strobe that ignores bist mode. Both fail, as they must. The proofs take two
+assumptions. Registers without a reset start equal in both releases, since
+PDR with free start values did not finish in 600 s, and ``scan_mode`` is low.
+A gate whose test enable is tied low in place of ``scan_mode`` therefore
+passes the proof, and the scan shift simulation of every chain covers it.
+The units' own assertions are left out of the proofs.
