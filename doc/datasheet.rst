@@ -233,12 +233,17 @@ spine's registers. It is balanced against the insertion delay that the
 partitions' timing views give. Clock nets keep to the PDK's fanout limit of
 eight. ``ring_clk`` has a small tree of its own in each level.
 
-Clock gates sit on each bank's pipeline registers and on each merge queue.
-Both SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) of one SRAM hang on one
-gated net, which is enabled for a functional or a BIST access. The Liberty
-times ``A_DOUT`` from ``A_CLK`` only, so a separate BIST clock could lag
-without any check seeing it. ``A_BIST_EN`` changes only in a cycle in which
-that gate is off.
+The trees are built of ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8``
+above them (from release 1.2).
+
+Clock gates sit on each bank's pipeline registers and on each merge queue,
+and at the top on each stored entry of the four partition FIFOs and on each
+FIFO's staging registers (from release 1.2). Both SRAM clock pins
+(``A_CLK`` and ``A_BIST_CLK``) of one SRAM hang on one gated net, which is
+enabled for a functional or a BIST access. The Liberty times ``A_DOUT`` from
+``A_CLK`` only, so a separate BIST clock could lag without any check seeing
+it. The test port's strobes are active only while ``A_BIST_EN`` is high, and
+``A_BIST_EN`` changes only in a cycle in which that gate is off.
 
 7.3 Crossings
 ~~~~~~~~~~~~~

@@ -307,6 +307,19 @@ the partition's sign-off of the same run). That share, and so the power and
 every tap current, rests on the power tables of the PDK's SRAM Liberty, which
 is a model only. These figures are therefore estimates to that extent.
 
+Up to release 1.1 that share was counted twice. The test port's strobes were
+tied to the functional ones, and the Liberty charges an access on each clock
+pin whose strobes are active, so every functional access was charged on
+``A_CLK`` and again on ``A_BIST_CLK``. From release 1.2 the test port's
+strobes are active only in bist mode. The analysis then charges 19.9 mW to a
+partition's four SRAMs (trial run release-11), where it charged 39.5 mW.
+The SRAMs perform the same accesses as before, so this is a correction of
+the figures above and of the tap currents and drops that follow from them,
+not a saving. Counted from the accesses of the workload's window at the
+Liberty's energy per read and per write, the four SRAMs of a partition draw
+28.1 mW (datasheet, section 18.3). The tap currents and drops of release
+1.2 follow from its release run.
+
 The block's limit for static drop is 1.6% per rail at the workload's power,
 with the taps taken as ideal sources, so any drop in the chip grid up to the
 taps adds to it. Section 12.2 of the datasheet (IR budget) derives the limit

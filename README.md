@@ -91,41 +91,37 @@ The following items stay open. None of them is a signed-off target.
 ## Release 1.0
 
 Release 1.0 is commit `7ba6e53`, signed off by run `release-7`
-(`runs/release-7.rst`). It remains the base of every later release: its
-databases are the start of release 1.1's metal-only change.
+(`runs/release-7.rst`).
 
 ## Building each release
 
-Release 1.1 is built from this tree by
+Release 1.2 is built from this tree by
 
 ```
 make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ```
 
-which first unpacks the files of commit `7ba6e53` under
-`build/release-1.0/` (by `git archive`) and builds release 1.0's databases
-there with release 1.0's own make, where they are missing. The unpacked
-files carry the commit's date, so a `build/` that already holds those
-stages reuses them. It then synthesizes the new RTL for the equivalence
-proof, applies the partition's change (`flow/scripts/metal_eco.tcl`) beside
-release 1.0's top, writes the partition's views, applies the top's change on
-them, and continues as described under Sign-off build. `make -C flow
-release-1.0` builds release 1.0's databases alone.
-
-Release 1.0 is built from its own commit, as its README describes:
+as described under Sign-off build. Releases 1.0 and 1.1 are built by the
+make of their own commits, which `flow/Makefile` unpacks under `build/` by
+`git archive`:
 
 ```
-git worktree add ../rar-1.0 7ba6e53
-make -C ../rar-1.0 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+make -C flow release-1.0 NUM_CORES=8
+make -C flow release-1.1 NUM_CORES=8
 ```
 
-The change files are made again by `make eco-change`, which needs release
-1.0's databases and the new RTL's synthesis. `eco/make_change.py` compares
-the next state of the ring node's read registers in release 1.0's netlist
-with the new RTL's synthesized netlist, writes each changed bit as the old
-function OR a new term, maps the term onto the spare cells' masters and picks
-free spares near their pins. `eco/pin_refs.py` then names each existing net
-by its driving pin, which release 1.0's repair rounds keep.
+`release-1.0` builds release 1.0's final databases in `build/release-1.0`.
+`release-1.1` unpacks release 1.1 in `build/release-1.1` with release 1.0
+beside it, since its make unpacks release 1.0 from git, and builds release
+1.0 and the metal-only change on it. The `release-1.1` target has not been
+run yet; release 1.1 itself was built and signed off in run `release-10`.
+Each release can also be signed off in a
+worktree of its own commit, as its README describes:
+
+```
+git worktree add ../rar-1.1 b8af0d1
+make -C ../rar-1.1 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+```
 
 ## Targets and measured results
 
@@ -178,10 +174,15 @@ The RTL was frozen at commit `fe56dc4` and changed once after it, at
 27 logic levels of the echo steering's group tracker). The tracker was
 made shallower and a close no longer costs a settling cycle, with every
 port's behaviour within `doc/interface.rst`. It changed again at `0b054a2`,
-for change request 14 (issue 14, release 1.1): `STATUS` bit 6 of every
-partition and `TRACKER` bits 3 and 4 of the top flag a counter that is not
-zero (`doc/interface.rst` sections 7.2 and 7.3). Release 1.0 (`7ba6e53`)
-keeps the RTL of `1c8349d`. The RTL is frozen at `0b054a2`.
+for change request 14 (release 1.1): `STATUS` bit 6 of every partition and
+`TRACKER` bits 3 and 4 of the top flag a counter that is not zero
+(`doc/interface.rst` sections 7.2 and 7.3). It changed last at `440dda1`,
+for the power recovery of release 1.2, from the breakdown of run
+`release-10` (`doc/design_review.rst` section 4): the SRAM's test-port
+strobes are active only in bist mode, each FIFO entry at the top has its
+own clock gate, and each FIFO's staging registers load only on a write to
+it. Release 1.0 (`7ba6e53`) keeps the RTL of `1c8349d` and release 1.1
+(`b8af0d1`) that of `0b054a2`. The RTL is frozen at `440dda1`.
 
 ## Layout of the repository
 
@@ -212,10 +213,13 @@ make ci
 ```
 
 `make ci` regenerates and compares the test cases, runs the model's unit
-tests, runs `signoff run --only lock,design,bench,coverage` and the mutant
-check on both levels, takes `rar_part` through placement with the flow's stop
-checks, holds the placed partition to the floorplan and scan targets (and shows
-that check failing on a damaged copy), and runs `signoff run --early` on both
+tests, runs the four-state simulation and its failing case, proves every RTL
+unit changed since release 1.1 against release 1.1's RTL (`make
+check-gating`) and shows that proof failing on two planted wrong enables,
+runs `signoff run --only lock,design,bench,coverage` and the mutant check on
+both levels, takes `rar_part` through placement with the flow's stop checks,
+holds the placed partition to the floorplan and scan targets (and shows that
+check failing on a damaged copy), and runs `signoff run --early` on both
 levels. `.ci/run` installs what is missing and calls it.
 
 ## Sign-off build
@@ -224,30 +228,21 @@ levels. `.ci/run` installs what is missing and calls it.
 make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ```
 
-`make signoff` builds both levels to their filled GDS. Release 1.0's
-databases come from its own commit, built by its own flow where they are
-missing: the partition's route, two ECO rounds, density fill and views
-written one corner per session, then the top on those views, its two ECO
-rounds and fill. Release 1.1's metal-only change then runs at each level on
-release 1.0's final database (`flow/scripts/metal_eco.tcl`). It joins the
-spare cells that the change file names, moves the changed registers' D pins
-to the new logic, routes only the nets that this touches, keeps the flow's
-metal fill except beside the new wires, and checks that no cell moved and no
-antenna rule broke. The flow's report, GDS and density fill follow, and the
-partition's views are written again. The partition's change runs beside
-release 1.0's top.
-
-The mask list (`make masks`) and the hand-off views (`make handoff`) are
-made next, before sign-off's `--record` rewrites `runs/signoff.csv`, so that
-the manifest names a clean tree. `signoff` then judges
-`signoff/rar_part.toml` and `signoff/rar_top.toml`, which prove each final
-netlist against the new RTL's synthesis and check base layers, pins, outline
-and clock tree against release 1.0 (`[frozen]`). The project's own checks
-follow: four-state simulation, scan shift simulation of every chain in the
-final netlists, flat timing across the hierarchy in every mode and corner,
-and the targets that `signoff` does not measure. It ends with the cell table
-of both levels (`make cell-table`) and the top's drop maps (`make ir-map`).
-Each verdict goes to `build/signoff/summary.txt`.
+`make signoff` builds both levels from the RTL to their filled GDS: the
+partition's route, three repair rounds, density fill and views written one
+corner per session, then the top on those views, its three repair rounds
+and fill. The hand-off views (`make handoff`) are made next, before
+sign-off's `--record` rewrites `runs/signoff.csv`, so that the manifest names
+a clean tree. `signoff` then judges `signoff/rar_part.toml` and
+`signoff/rar_top.toml`, and each level's release bars (`--release`). The
+project's own checks follow: four-state simulation, scan shift simulation of
+every chain in the final netlists, flat timing across the hierarchy in every
+mode and corner (setup at least +0.05 ns, hold at least +0.03 ns at the fast
+corner), and the targets that `signoff` does not measure. It ends with the
+cell table of both levels (`make cell-table`), the top's drop maps (`make
+ir-map`) and the power breakdown of both levels beside release 1.1's (`make
+power-table`, `build/power_table`). Each verdict goes to
+`build/signoff/summary.txt`.
 
 Tracked files first take back the dates of their last recorded content
 (`scripts/stage_inputs.py`, record in `build/input_dates.json`), so a fresh
