@@ -367,8 +367,10 @@ foreach name [dict keys $locked] {
 # Decap again
 # The free sites that legalization left take decap up to DECAP_SHARE
 # again, before this round's detailed routing, so the router clears the
-# decap's Metal1 as it does in the base flow.
-set ::env(DECAP_PREFIX) "decap_$::env(ECO_STEP)_"
+# decap's Metal1 as it does in the base flow. The names carry the round's
+# variant, since two rounds of one step would otherwise name their decap
+# alike.
+set ::env(DECAP_PREFIX) "decap_$::env(FLOW_VARIANT)_"
 set ::env(DECAP_REPORT) "5_eco_decap.rpt"
 source $::env(FLOW_SCRIPTS)/decap.tcl
 
