@@ -10,6 +10,36 @@ placed four times under the top, `rar_top`.
 
 ![rar_top with its four partitions](runs/rar_top.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 lowers the energy that the standard cells draw over the peak
+workload's window to at most 85% of release 1.1's at both levels (issue 17),
+with release 1.1's function, rates, outline, pins, taps and testbench. It
+is not released yet: no run of `make signoff` has passed at its commit.
+
+The breakdown of release 1.1's power (`make power-table`, tables under
+`runs/power-1.1`) showed a clock tree of `sg13g2_buf_16` throughout, and
+1,800 FIFO registers at the top reloaded in every cycle. Three changes were
+made, as section 4 of `doc/design_review.rst` derives:
+
+- clock trees of `sg13g2_buf_4` leaves and an `sg13g2_buf_8` trunk,
+- a clock gate on each of the top's 60 stored FIFO entries,
+- staging registers at the top that load only for a write to their FIFO.
+
+The SRAM's test-port strobes are now active only in bist mode. The SRAM's
+Liberty had charged every functional access on both clock pins, so this
+halves the SRAM figure of the analysis without saving energy (datasheet,
+section 18.3). Every changed RTL unit is proved against release 1.1's RTL by
+`make check-gating`, and the locked bench passes at both levels with
+release 1.1's rates.
+
+The partition's build of trial run `release-11` (`runs/release-11.rst`)
+draws 27.20 mW in its standard cells, 3,704 nJ against the goal of 4,290 nJ
+(release 1.1: 5,050 nJ). Its sign-off missed setup by 0.059 ns and clock slew
+at seven pins, both from the repair rounds, which have since been changed.
+The figures of the top and the release run are still to come. Until then the
+targets table below gives release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is commit `b8af0d1`. It adds three health flags to the register
