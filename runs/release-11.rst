@@ -64,11 +64,12 @@ buffer it::
    [ERROR RSZ-3006] Failed to insert buffer before loads for net bist_enable
 
 Keeping the nets into the chains from repair stopped the next starts with
-RSZ-3017 and ODB-0373. From ``93208de`` on, a net that feeds the chains of
+RSZ-3017 and ODB-0373. From ``befb3b6`` on, a net that feeds the chains of
 several SRAMs feeds each chain through a pair of inverters (4 chains, the
-bist enable's).
+bist enable's), wired before the chains' cells are kept from repair.
 
-The fourth start built the partition to its views in 50 minutes. The top
+The fourth start, at ``befb3b6``, built the partition to its views in 50
+minutes. The top
 stopped at global route, where legalization after the repair found no room
 for two FIFO registers at the west end of the spine (case F2)::
 

@@ -48,6 +48,10 @@ abstract are marked (est).
    release-9 rar_part   metal change    \-         \-         \-        \-       not run   1.0709 die   8882312
    release-10 rar_part  sign-off        +0.284     0          +0.033    0        0         1.0709 die   b8af0d1
    release-10 rar_top   sign-off        +0.056     0          +0.079    0        0         5.0548 die   b8af0d1
+   release-11 rar_part  sign-off        -0.059     -0.54      +0.032    0        0         1.0709 die   befb3b6
+   release-11 rar_top   global route    \-         \-         \-        \-       not run   5.0548 die   befb3b6
+   release-12           partition route \-         \-         \-        \-       not run   \-           b3406de
+   release-13           partition ECO   \-         \-         \-        \-       not run   \-           54febd4
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

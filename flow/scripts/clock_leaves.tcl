@@ -5,7 +5,9 @@
 # The tree builder leaves a few registers and clock gates on nets that also
 # drive the next level of tree buffers. Such a net spans hundreds of um, and its sinks saw 186 ps
 # of clock slew at the typical corner against a limit of 150 ps. Each such
-# group of sinks moves behind a leaf buffer of its own at its centre.
+# group of sinks moves behind a leaf buffer of its own at its centre. The
+# group can span 190 um, so the buffer is the trunk's, not the leaves'
+# (an sg13g2_buf_4 there gave 190 ps in trial-13).
 # Macros stay where the tree put them, since each SRAM's clock pin hangs on
 # its own gated net.
 set block [ord::get_db_block]
@@ -35,7 +37,7 @@ foreach net [$block getNets] {
   }
   set location [list [ord::dbu_to_microns [expr {$x / [llength $sinks]}]] [ord::dbu_to_microns [expr {$y / [llength $sinks]}]]]
   set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_LEAF_CELL) -load_pins $pins -location $location \
+  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -load_pins $pins -location $location \
     -buffer_name clkleaf_$leaves -net_name clkleaf_net_$leaves]
   [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
   incr leaves
