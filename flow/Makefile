@@ -94,7 +94,10 @@ part-final: views $(PART_FILL)
 # round (eco from eco2) sizes again on an extraction with the hold buffers
 # of the second: in run release-11 one of them, on the partition's
 # echo_valid input, left sign-off's setup at -0.059 ns.
-ECO_HOLD_MARGIN   ?= 0.05
+# Hold is repaired to 0.08 ns, since the partition of trial-13 read 0.024 ns
+# at sign-off after a round that repaired to 0.05 ns, from a gated branch
+# that the smaller tree buffers leave 0.28 ns ahead of the register tree.
+ECO_HOLD_MARGIN   ?= 0.08
 ECO_SETUP_MARGIN  ?= 0.05
 ECO_LONG_NET      ?= 80
 ECO_LONG_NET_SLACK ?= 0.25
