@@ -318,9 +318,10 @@ partition.
    ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
    ================================================ ===== ============= ==========================
 
-The trial builds of release 1.2 found the faults below in the flow. Each was
-fixed before the next build. Runs release-11 and release-12 are recorded in
-``runs/release-11.rst``.
+The trial builds of release 1.2 found the faults below in the flow. All but
+F5 were fixed before the next build, and F5 is open. Runs release-11 and
+release-12 are recorded in ``runs/release-11.rst``, release-13 and trial-13
+in ``runs/release-13.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -353,3 +354,17 @@ fixed before the next build. Runs release-11 and release-12 are recorded in
        then read 246 ps at the typical corner (limit 150 ps).
      - A legalization that moves any cell more than 30 um counts as failed
        and is repeated with the neighbours freed.
+   * - F5 The top's spine is full at its west end (open)
+     - The FIFOs of ``u_part0`` and ``u_part2`` both lie at the spine's
+       west end, below the partitions' echo pins, and the trees of the
+       gated entries add their buffers there. Legalization failed on FIFO
+       registers after the repair at global route (release-11) and in the
+       tree step (trial-13). A partial blockage of 70% there was not
+       honoured by the global placer, and legalization then failed on 657
+       registers.
+     - Open. Not yet fixed in release 1.2.
+   * - F6 Hold at the partition's fast corner
+     - With the smaller tree buffers a gated branch is clocked 0.28 ns ahead
+       of the register tree, and sign-off read hold +0.024 ns after rounds
+       that repaired to 0.05 ns (trial-13).
+     - The rounds repair hold to 0.08 ns.

@@ -38,14 +38,14 @@ tree step reads as below, against release 1.0's.
 
 .. table:: Tree step, release 1.0 against release-11 (vectorless)
 
-   ==================== ============ ============ ============ ============
-   Group                rar_part 1.0 rar_part    rar_top 1.0  rar_top
-   ==================== ============ ============ ============ ============
-   registers            29.5 mW      29.8 mW      43.4 mW      14.7 mW
-   clock tree           18.3 mW      9.1 mW       16.5 mW      6.8 mW
-   logic                15.8 mW      16.5 mW      23.2 mW      15.4 mW
-   setup slack (flow)   +0.12 ns     -0.03 ns     -2.21 ns     -2.30 ns
-   ==================== ============ ============ ============ ============
+   ==================== ============= ============= ============= =============
+   Group                rar_part, 1.0 rar_part      rar_top, 1.0  rar_top
+   ==================== ============= ============= ============= =============
+   registers            29.5 mW       29.8 mW       43.4 mW       14.7 mW
+   clock tree           18.3 mW       9.1 mW        16.5 mW       6.8 mW
+   logic                15.8 mW       16.5 mW       23.2 mW       15.4 mW
+   setup slack (flow)   +0.12 ns      -0.03 ns      -2.21 ns      -2.30 ns
+   ==================== ============= ============= ============= =============
 
 At the top the register group falls by two thirds, since the analysis takes
 each new gate's enable at its default activity, where the FIFO entries had

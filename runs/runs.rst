@@ -52,6 +52,8 @@ abstract are marked (est).
    release-11 rar_top   global route    \-         \-         \-        \-       not run   5.0548 die   befb3b6
    release-12           partition route \-         \-         \-        \-       not run   \-           b3406de
    release-13           partition ECO   \-         \-         \-        \-       not run   \-           54febd4
+   trial-13 rar_part    sign-off        +0.269     0          +0.024    0        0         1.0709 die   2b1a491
+   trial-13 rar_top     tree step       \-         \-         \-        \-       not run   5.0548 die   2b1a491
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

@@ -33,12 +33,30 @@ section 18.3). Every changed RTL unit is proved against release 1.1's RTL by
 `make check-gating`, and the locked bench passes at both levels with
 release 1.1's rates.
 
-The partition's build of trial run `release-11` (`runs/release-11.rst`)
-draws 27.20 mW in its standard cells, 3,704 nJ against the goal of 4,290 nJ
-(release 1.1: 5,050 nJ). Its sign-off missed setup by 0.059 ns and clock slew
-at seven pins, both from the repair rounds, which have since been changed.
-The figures of the top and the release run are still to come. Until then the
-targets table below gives release 1.1.
+The partition is close to release. In trial-13 (`runs/release-13.rst`) its
+standard cells draw 27.09 mW in the window, 3,690 nJ against the goal of
+4,290 nJ (release 1.1: 5,050 nJ), and sign-off passed every check but the
+record, which needs a recorded run, and clock slew at two pins, from a leaf
+buffer that has since been enlarged. Its setup slack is +0.269 ns and its
+hold slack +0.024 ns, which the repair rounds now raise. The table below
+gives that trial beside release 1.1 (run `release-10`).
+
+| Figure, partition | Release 1.1 (`release-10`, `b8af0d1`) | Trial-13 (`2b1a491`) |
+|---|---|---|
+| Standard cells, energy in the window | 5,050 nJ (37.09 mW) | 3,690 nJ (27.09 mW) |
+| Clock tree | 20.84 mW | 11.03 mW |
+| SRAMs, energy (corrected analysis) | 5,376 nJ (39.48 mW) | 2,713 nJ (19.92 mW) |
+| Setup, slow corner | +0.284 ns | +0.269 ns |
+| Hold, fast corner | +0.033 ns | +0.024 ns |
+| Clock-pin slew, typical corner | 93.2 ps | 190.3 ps (fixed in `35e2c38`, not yet rebuilt) |
+| Static drop | 0.175% | 0.168% |
+
+The top is not built yet. Its FIFOs for two partitions share the west end of
+the spine, which the gated entries' clock trees fill beyond what
+legalization can place (case F5 of `doc/design_review.rst`, runs
+`release-11` and trial-13). Until a run of `make signoff` passes at a
+release commit, the targets table below gives release 1.1, and
+`signoff/pending` holds the top's energy goal, which release 1.1 misses.
 
 ## Release 1.1
 
