@@ -60,7 +60,10 @@ release commit, the targets table below gives release 1.1, and
 
 ## Release 1.1
 
-Release 1.1 is commit `b8af0d1`. It adds three health flags to the register
+Release 1.1 is commit `b8af0d1`. The make targets and files that this
+section names (`make masks`, `eco/`, `flow/scripts/metal_eco.tcl`) are
+those of that commit, and release 1.2's tree builds release 1.1 by its own
+make (see Building each release). It adds three health flags to the register
 ring, as change request 14 (issue 14) asks: `STATUS` bit 6 (`dropped`) of
 every partition, and `TRACKER` bits 3 (`late_dropped`) and 4 (`slipped`) of
 the top, each high while its counter is not zero (`doc/interface.rst`
