@@ -13,7 +13,10 @@ ROW = re.compile(r"^(?P<group>\S.*?)\s{2,}(?P<numbers>(?:-?\d[\d.]*%?\s*)+)$")
 def groups(path):
     """Total mW and energy nJ of each row of section 1 of a power table."""
     rows = {}
-    lines = open(path).read().splitlines()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"POWER-COMPARE FAIL: {path} cannot be read ({error.strerror})")
     try:
         start = lines.index("1. Power by group")
         end = lines.index("2. Power by unit")
