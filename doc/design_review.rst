@@ -361,7 +361,9 @@ in ``runs/release-13.rst``.
        registers after the repair at global route (release-11) and in the
        tree step (trial-13). A partial blockage of 70% there was not
        honoured by the global placer, and legalization then failed on 657
-       registers.
+       registers. Placement without the timing-driven passes left room for
+       the tree, but read -0.51 ns of setup at global route, and the first
+       repair round's legalization then moved 148 cells over 30 um.
      - Open. Not yet fixed in release 1.2.
    * - F6 Hold at the partition's fast corner
      - With the smaller tree buffers a gated branch is clocked 0.28 ns ahead

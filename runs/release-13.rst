@@ -99,3 +99,31 @@ partial placement blockage of 70% over the westmost 180 um of the spine
 was tried on this database: the global placer still filled it, and detailed
 placement then failed on 657 registers. The top's placement is the open
 fault of release 1.2 (case F5 of the design review).
+
+4. Trial-13: the top without timing-driven placement
+----------------------------------------------------
+
+The top was built again from its synthesis with ``GPL_TIMING_DRIVEN=0``.
+The placer then kept its target density at 0.80 where the timing-driven
+passes had raised it to 0.85 to 0.89, and the westmost 50 um of the spine
+held 86% cells after the tree, against 100% before. The tree step's
+legalization passed. Setup after the tree read -3.30 ns worst and -665 ns in
+total (timing-driven, release-11: -3.41 and -147 ns), and at global route
+without the repair -0.51 ns worst and -4.59 ns in total (timing-driven:
+-0.14 and -0.24 ns).
+
+The first repair round buffered 254 long nets of weak drivers on paths
+under 0.25 ns of slack. Its legalization failed once, moved 148 cells more
+than 30 um on the repeat, and ended on the last repeat with 60 um freed, so
+that 6,055 nets were rerouted::
+
+   [INFO FLW-0997] 254 long nets of weak drivers on paths under 0.25 ns buffered at their drivers
+   [ERROR DPL-0036] Detailed placement failed.
+   [WARNING FLW-0987] legalization moved 148 cells over 30 um
+   [INFO FLW-0996] 6055 nets rerouted after the repair
+
+The rounds had not finished when this record was written, so the top's
+timing, power and sign-off of release 1.2 are not known. Placement without the timing-driven
+passes leaves room for the tree, but costs setup that the repair rounds
+must then win back in a spine with little room. A placement of the top that
+gives the two west FIFOs room, before the tree, is the next step (case F5).
