@@ -56,7 +56,15 @@ module rar_readout (
   // Two closed halves are read out in the order of their close markers
   assign next_half = waiting == 2'b11 ? oldest : waiting[1];
 
-  // Waiting halves
+  // Halves still waiting once this cycle's readout is done
+  logic [1:0] waiting_left;
+
+  assign waiting_left = waiting & ~({1'b0, readout_done} << readout_half);
+
+  // Waiting halves. The oldest is the half that closed first among those
+  // that wait: a close makes its own half the oldest only when the other
+  // half does not wait, and the end of a readout makes the other half the
+  // oldest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
@@ -68,9 +76,9 @@ module rar_readout (
 
       if (close_valid) begin
         waiting[close_half] <= 1'b1;
-        if (!waiting[!close_half]) begin
-          oldest <= close_half;
-        end
+        oldest              <= waiting_left[!close_half] ? !close_half : close_half;
+      end else if (readout_done) begin
+        oldest              <= !readout_half;
       end
     end
   end
