@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
+.PHONY: all ci check-verdict-bad verdict-judge cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -92,18 +92,27 @@ LAYOUT_STEPS    = handoff
 HANDOFF_STEPS   = cell-table ir-map power-table
 SIGNOFF_ARGS   ?=
 
-# judge LEVEL THREADS: one sign-off run and its verdict line
+# judge LEVEL THREADS: one sign-off run, its last line and its exit status
+SIGNOFF_DIR ?= build/signoff
 define judge
-$(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
-echo "$(1): $$(tail -1 build/signoff/$(1).log)" > build/signoff/$(1).verdict
+if $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+then status=0; else status=$$?; fi; \
+echo "$(1): $$(tail -1 $(SIGNOFF_DIR)/$(1).log) [exit $$status]" > $(SIGNOFF_DIR)/$(1).verdict
 endef
 
 # release_judge LEVEL THREADS: the release bars, on the same databases
 RELEASE_CORES ?= 4
 define release_judge
-$(SIGNOFF) run signoff/$(1).toml -j $(2) --release --out build/signoff/release-$(1) > build/signoff/release-$(1).log 2>&1; \
-echo "$(1) --release: $$(tail -1 build/signoff/release-$(1).log)" > build/signoff/release-$(1).verdict
+if $(SIGNOFF) run signoff/$(1).toml -j $(2) --release --out $(SIGNOFF_DIR)/release-$(1) > $(SIGNOFF_DIR)/release-$(1).log 2>&1; \
+then status=0; else status=$$?; fi; \
+echo "$(1) --release: $$(tail -1 $(SIGNOFF_DIR)/release-$(1).log) [exit $$status]" > $(SIGNOFF_DIR)/release-$(1).verdict
 endef
+
+# Every level must read SIGNOFF PASS, or SIGNOFF OPEN with its misses on the
+# pending list, with exit status 0. The release bars must read SIGNOFF PASS,
+# and every step and own check PASS.
+VERDICT_CHECK = $(PYTHON) scripts/verdict_check.py $(SIGNOFF_SUMMARY) $(foreach level,$(LEVELS),--level $(level) --release $(level)) \
+                $(foreach step,$(LAYOUT_STEPS) $(OWN_CHECKS) $(HANDOFF_STEPS),--step $(step))
 
 signoff: stage-dates
 	mkdir -p build/signoff
@@ -128,7 +137,38 @@ signoff: stage-dates
 	cat build/signoff/rar_part.verdict build/signoff/rar_top.verdict build/signoff/own.verdict \
 	  build/signoff/release-rar_part.verdict build/signoff/release-rar_top.verdict >> $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
-	! grep -q -e 'SIGNOFF FAIL' -e 'SIGNOFF ERROR' -e ': FAIL$$' $(SIGNOFF_SUMMARY)
+	$(VERDICT_CHECK)
+
+# A sign-off run that is missing, killed or partial must fail the verdict,
+# and one that passes must not. Each case runs one level's judge with a
+# stand-in for the signoff command, writing to its own folder.
+VERDICT_BAD = build/verdict-bad
+
+verdict-judge:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call judge,rar_part,1)
+	echo "make signoff from $$(git rev-parse --short HEAD), verdict case" > $(SIGNOFF_DIR)/summary.txt
+	cat $(SIGNOFF_DIR)/rar_part.verdict >> $(SIGNOFF_DIR)/summary.txt
+
+check-verdict-bad:
+	rm -rf $(VERDICT_BAD)
+	mkdir -p $(VERDICT_BAD)/bin
+	printf '#!/bin/sh\necho "rar_part: 31 checks"\nkill -9 $$$$\n' > $(VERDICT_BAD)/bin/killed
+	printf '#!/bin/sh\necho "SIGNOFF PARTIAL rar_part: 3 passed"\n' > $(VERDICT_BAD)/bin/partial
+	printf '#!/bin/sh\necho "SIGNOFF PASS rar_part: 31 passed"\nexit 3\n' > $(VERDICT_BAD)/bin/status
+	printf '#!/bin/sh\necho "SIGNOFF PASS rar_part: 31 passed"\n' > $(VERDICT_BAD)/bin/pass
+	chmod +x $(VERDICT_BAD)/bin/*
+	for case in missing killed partial status pass; do \
+	  $(MAKE) --no-print-directory verdict-judge SIGNOFF=$(CURDIR)/$(VERDICT_BAD)/bin/$$case SIGNOFF_DIR=$(VERDICT_BAD)/$$case; \
+	  cat $(VERDICT_BAD)/$$case/rar_part.verdict; \
+	  $(PYTHON) scripts/verdict_check.py $(VERDICT_BAD)/$$case/summary.txt --level rar_part; \
+	  echo $$? > $(VERDICT_BAD)/$$case/check_status; \
+	done
+	for case in missing killed partial status; do \
+	  if [ "$$(cat $(VERDICT_BAD)/$$case/check_status)" = 0 ]; then echo "check-verdict-bad: $$case was passed"; exit 1; fi; \
+	done
+	[ "$$(cat $(VERDICT_BAD)/pass/check_status)" = 0 ] || { echo "check-verdict-bad: a passing run was failed"; exit 1; }
+	echo "check-verdict-bad: PASS (missing, killed, partial and non-zero exit fail; a pass passes)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -159,7 +199,7 @@ ir-map:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check model-test check-four-state check-four-state-bad check-gating check-gating-bad bench mutants place-ci check-floorplan early
+ci: cases-check model-test check-verdict-bad check-four-state check-four-state-bad check-gating check-gating-bad bench mutants place-ci check-floorplan early
 
 include scripts/checks.mk
 
