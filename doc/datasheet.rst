@@ -120,9 +120,9 @@ carry ``64/I_t`` candidates per echo on average, and bank 3 carries the rest,
    63             4.8%            1.016                0.952
    ============= ================ ==================== ================
 
-The router writes at most one candidate into each bank's queue per cycle. An
-echo slot is two cycles long, so an echo with two candidates in one bank still
-enters in its slot, and the merge queue absorbs the burst.
+The router writes at most one candidate into each bank's queue per cycle. The
+unfolder takes an echo in every cycle in which the queues of its candidates'
+banks have room, and an echo with two candidates in one bank takes two cycles.
 
 4. Read-modify-write schedule
 -----------------------------
@@ -308,8 +308,8 @@ Chain ``5*p + c`` of the top is chain ``c`` of partition ``p``.
 ---------------
 
 Each partition's ``rar_mbist`` runs March C- on its four SRAMs at once
-through their BIST ports, with an all-zero and an all-one background, at the
-full clock rate. March C- makes ten accesses per word, so a run takes 5,120
+through their BIST ports, writing all-zero and all-one words, at the full
+clock rate. March C- makes ten accesses per word, so a run takes 2,560
 accesses per SRAM before the clear sweep. The read data is compared after the
 bank's own read register, so ``A_DOUT`` meets no logic before a flop in either
 mode, and a mismatch sets a sticky fail flag.
@@ -410,8 +410,8 @@ The grid of each level is listed below.
    Level     Layer        Direction    Role
    ========= ============ ============ ===================================================
    partition Metal1       horizontal   standard-cell rails
-   partition Metal5       horizontal   straps crossing every SRAM's Metal4 supply pins
-                                       and the logic
+   partition Metal5       horizontal   straps over the SRAMs and their keep-outs,
+                                       crossing every SRAM's Metal4 supply pins
    partition TopMetal1    vertical     straps that are the partition's supply pins
    top       TopMetal2    horizontal   straps over the whole die, fed from the taps
    top       TopMetal1    vertical     straps in the margins, channels and spine, and
@@ -469,8 +469,9 @@ clusters this allows a pitch of up to 212 um.
 13. Throughput
 --------------
 
-A partition takes one echo every two cycles when its four candidates land in
-different banks. Over a group, the busiest bank spends two cycles on the
+Outside a readout, a partition takes at least one echo every two cycles when
+its four candidates land in different banks, and up to one a cycle while its
+merge queues have room. Over a group, the busiest bank spends two cycles on the
 read-modify-write of each of its candidates and 256 cycles on the readout, so
 it is busy for about ``2*G*L + 256`` cycles per group. ``G`` is the number
 of echoes per partition per group and ``L`` the bank's mean load, ``64/I_t``
@@ -486,11 +487,14 @@ bounds are given below.
    58, 58, 58                1.103   4,776             0.43              1.72
    ========================= ======= ================= ================= ==============
 
-Rates are echoes per cycle. The bound ignores queue stalls and the uneven
-spread of pixels between partitions, so the measured rate lies below it. The
-rate at the specification's intervals is measured by the workload run
-(``FIGURE echo_rate_milli``), and the rate at 58 bins by the workload58 run
-(``FIGURE echo_rate_58_milli``). Both runs fail below 1.6 echoes per cycle.
+Rates are echoes per cycle. The bound counts one read-modify-write for every
+candidate and ignores queue stalls and the uneven spread of pixels between
+partitions. Merges in the queues save read-modify-writes, so a measured rate
+can lie above the bound, as section 15 shows for depth 16 (1.908 against
+1.81). The rate at the specification's intervals is measured by the workload
+run (``FIGURE echo_rate_milli``), and the rate at 58 bins by the workload58
+run (``FIGURE echo_rate_58_milli``). Both runs fail below 1.6 echoes per
+cycle.
 
 14. SRAM timing budget
 ----------------------

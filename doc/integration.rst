@@ -187,8 +187,9 @@ to back-pressure.
 A ring access is a packet of a header byte and a data byte on consecutive
 cycles of ``ring_clk``, as section 7.1 of the interface specification (Packets)
 defines. A read returns the register's value at ``ring_out`` in place of the
-data byte, 11 ``ring_clk`` cycles after the byte was taken. Some example
-packets are listed below.
+data byte. A byte taken at ``ring_in`` at a rising edge of ``ring_clk`` is
+taken from ``ring_out`` by the next device at the 11th rising edge after it.
+Some example packets are listed below.
 
 .. table:: Example packets
 
@@ -214,7 +215,7 @@ while no frame is running, as follows:
 2. Read ``STATUS`` of each partition until ``pending`` (bit 5) is low.
 3. Start the frame on the echo lanes.
 
-Note that after ``ring_rst_n`` alone the ring registers hold their defaults
+Note that after ``ring_rst_n`` alone the settings registers hold their defaults
 while the core keeps the settings that it last received. The next write or BIST
 start then sends every register of that partition, defaults included, to the
 core. Software must therefore program every setting again after a ring reset.
@@ -263,8 +264,9 @@ as follows:
 
 The extra wait in step 4 is needed because bits 0 to 4 of ``STATUS`` lag the
 core by up to three ``ring_clk`` cycles. A refused start changes nothing in
-the partition, and it can be repeated once the partition is idle. After a run
-the banks are cleared and the echo lanes resume without any other action.
+the partition but its BIST flags and the settings that it carries, as in
+step 3, and it can be repeated once the partition is idle. After a run the
+banks are cleared and the echo lanes resume without any other action.
 
 8. Power
 --------

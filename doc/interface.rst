@@ -79,7 +79,8 @@ The ports of ``rar_part`` are listed below.
    ``echo_data[31:0]``    in    clk        echo or marker word (section 4.4)
    ``result_valid``       out   clk        result word valid
    ``result_ready``       in    clk        result word taken
-   ``result_data[63:0]``  out   clk        result word
+   ``result_data[63:0]``  out   clk        result word, with ``pixel[3:2]`` zero until the top fills
+                                           in the partition
    ``ring_clk``           in    \-         register ring clock
    ``ring_rst_n``         in    async      ring reset, active low
    ``ring_in_valid``      in    ring_clk   ring byte valid
@@ -132,8 +133,9 @@ The effect of each reset alone is listed below.
                    counters go to zero, and the core's copy of the settings returns to the
                    defaults and is marked stale. The ring side then sends the ring registers' values
                    again. Every bank is cleared. ``echo*_ready`` stays low until the clear sweep
-                   has ended and the settings have arrived. The ring registers keep their values.
-   ``ring_rst_n``  Returns the ring registers to their defaults and empties the ring pipeline.
+                   has ended and the settings have arrived. The settings registers keep their values.
+   ``ring_rst_n``  Returns the settings registers to their defaults and empties the ring
+                   pipeline. ``RANGE_DROPS``, ``LATE_DROPS`` and ``FRAME_SLIPS`` keep their counts.
                    The ``clk`` domain keeps running on the settings that it last received, so
                    after a ring reset alone the readback shows defaults that the core does not
                    use until the next settings transfer. A transfer in flight is completed or
@@ -224,8 +226,9 @@ below.
    01        close ``group``, so that half group[0] is read out and reported
    ========= ==================================================
 
-A partition takes an open marker only when the half that it names has been
-read out. Until then ``echo_ready`` stays low.
+A partition acts on an open marker only when the half that it names has been
+read out. The marker and the word after it can wait in its input buffer, and
+``echo_ready`` stays low until then.
 
 5. Groups
 ---------
@@ -299,8 +302,9 @@ The tracker has the three states below.
                     the two group numbers and becomes active, so the lower group opens first.
                     An end-of-frame marker presented in this state is taken and ignored.
    active           Section 5.2. When both lanes have delivered their end-of-frame markers
-                    and every group is closed, equal frame numbers return it to idle, and
-                    unequal ones count a slip and resynchronize as above.
+                    and every group is closed, equal frame numbers return it to idle. Unequal
+                    ones count a slip, and the lane that is behind discards up to its next
+                    end-of-frame marker, as in the resynchronizing state.
    ================ ============================================================================
 
 6. Result words
@@ -385,8 +389,9 @@ header with ``hop`` decreased by one, modulo 8. The node that receives
 and forwards the data byte unchanged. A read forwards the register's value in
 place of the data byte. A write to a read-only or unused register has no
 effect, and a read of an unused register gives 0. A packet with ``hop`` 5 to 7
-addresses no node. A byte taken at ``ring_in`` leaves ``ring_out`` 11
-``ring_clk`` cycles later.
+addresses no node. A byte taken at ``ring_in`` at a rising edge of
+``ring_clk`` is taken from ``ring_out`` by the next device at the 11th rising
+edge after it, or at the 2nd through ``rar_part`` alone.
 
 7.2 Partition registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +415,7 @@ registers below.
    0x7     ``THRESHOLD_LO``     rw     0x18          ``THRESHOLD[7:0]`` (default 24)
    0x8     ``THRESHOLD_HI``     rw     0x00          ``THRESHOLD[9:8]`` in bits 1:0
    0x9     ``ALIAS_WIDTH``      rw     0x02          alias window in bins, bits 1:0
-   0xA     ``CONTROL``          w      \-            bit 0 starts memory BIST
+   0xA     ``CONTROL``          w      \-            bit 0 starts memory BIST, reads as 0
    0xB     ``STATUS``           r      \-            see below
    0xC     ``RANGE_DROPS``      r      0             echoes dropped for time not below ``I_t``,
                                                      saturating at 255
@@ -436,9 +441,11 @@ below.
    ===== ================= =====================================================================
 
 Bits 0 to 4 are sampled from the ``clk`` domain through synchronizers, so
-they lag the core by up to three ``ring_clk`` cycles. Bit 6 is taken from the
-same synchronized count that a read of ``RANGE_DROPS`` returns, so it lags
-as that read does, and ``rst_n`` clears it with the counter. ``bist_done``,
+they lag the core by up to three ``ring_clk`` cycles. Each bit is synchronized
+on its own, so a read near a change can show old and new bits together, for
+example ``idle`` with ``bist_busy`` just after a start. Bit 6 is taken from the
+same synchronized count that a read of ``RANGE_DROPS`` returns, so it lags as
+that read does, and ``rst_n`` clears it with the counter. ``bist_done``,
 ``bist_fail`` and ``bist_refused`` are cleared by the next start command and by
 ``rst_n``.
 
@@ -474,7 +481,9 @@ through Gray-coded synchronizers.
    7:5   \-                  zero
    ===== =================== ===================================================================
 
-Bits 3 and 4 are taken from the same synchronized counts that reads of
+Bits 0 to 2 are synchronized one by one and lag the tracker by up to three
+``ring_clk`` cycles, so a read during a change of state can show no state bit
+or two. Bits 3 and 4 are taken from the same synchronized counts that reads of
 ``LATE_DROPS`` and ``FRAME_SLIPS`` return, so they lag as those reads do,
 and ``rst_n`` clears them with the counters.
 
@@ -513,7 +522,9 @@ transfer. If the partition is idle, memory BIST runs March C- on all four
 SRAMs at once through their BIST ports, with all-zero and all-one words,
 and ends with the clear sweep. ``echo_ready`` is low while it runs. If the
 partition is not idle, the start is refused. ``bist_refused`` is then set,
-and nothing else changes. The result is read in ``STATUS``.
+``bist_done`` and ``bist_fail`` are cleared as by every start (section 7.2),
+and the settings that the start carries are loaded as in any transfer
+(section 7.4). Nothing else changes. The result is read in ``STATUS``.
 
 9. Where requests meet
 ----------------------
@@ -536,6 +547,8 @@ below.
                                           group
    echo of a closed group                 dropped and counted in ``LATE_DROPS``
    BIST start against traffic             refused unless the partition is idle, and nothing is lost
+   BIST start against a running BIST      refused, but ``bist_done`` and ``bist_fail`` are cleared, so a
+                                          mismatch found before the start is not reported
    ring reset against a transfer          the transfer completes or is abandoned whole, so the core
                                           never loads a mixture
    core reset against a transfer          the core loads the holding register when it leaves reset
