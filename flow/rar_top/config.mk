@@ -78,6 +78,14 @@ export SPARE_REACH         = 150
 
 export PLACE_DENSITY              = 0.62
 
+# Timing-driven placement keeps the resizer's virtual repairs, which raised
+# the target density from 0.80 to up to 0.89 and filled the spine's west end
+# beyond what legalization after the tree could place (DPL-0036, case F5).
+# Discarding them keeps the net weights: the spine stays under 85% in every
+# 50 um bin, and setup at global route read -0.04 ns, against -0.17 ns
+# without timing-driven placement.
+export GPL_KEEP_OVERFLOW          = 0
+
 # Repair margins
 # Sign-off extracts the slow corner at 1.12 times the flow's capacitance, and
 # the echo words fan out across the whole spine, so long nets are repaired
