@@ -518,6 +518,28 @@ def case_flag_range():
     return lanes, settings
 
 
+# Frames of three groups from an even number, with the end-of-group markers
+# alone or, in every second frame, up to three echoes of the first group in
+# each partition. Each close then reaches a partition's readout while the
+# half before it waits, so the results show whether a partition keeps group
+# order.
+ORDER_FIRST_GROUP = 5894
+ORDER_FRAMES      = 10
+
+
+def case_group_order():
+    rng      = random.Random(1015)
+    settings = Settings()
+    lanes    = start(70)
+    for frame in range(ORDER_FRAMES):
+        group  = ORDER_FIRST_GROUP + 4 * frame
+        most   = 3 if frame % 2 else 0
+        echoes = [noise_echo(rng, pixel_of(group, partition, rng.randrange(4)), settings)
+                  for partition in range(4) for _ in range(rng.randint(0, most))]
+        add_frame(lanes, 71 + frame, [(group, split(rng, echoes)), (group + 1, ([], [])), (group + 2, ([], []))])
+    return lanes, settings
+
+
 # =============================================================================
 # Checks and files
 # =============================================================================
@@ -587,6 +609,7 @@ def all_cases():
     yield "slip_post",     *slip_post
     yield "flag_slip",     *case_flag_slip()
     yield "flag_range",    *case_flag_range()
+    yield "group_order",   *case_group_order()
 
 
 def main(arguments):

@@ -479,3 +479,43 @@ gating-copies:
 	    git show $(GATING_RELEASE):$$file; } > $(GATING_COPIES)/$$(basename $$file) || exit 1; \
 	done
 	ls $(GATING_COPIES)
+
+# ----------------------------------------------------------------------------
+# Sustained 58-bin rate
+# ----------------------------------------------------------------------------
+
+# Random cases of workload58's settings, each run on the top's bench at
+# MERGE_DEPTH of rtl/rar_part.sv, or at each of RATE_DEPTHS on a copy of it
+# that differs in the default alone. Any run that fails the bench or prints
+# no rate fails the target.
+RATE_WORK   ?= build/rate58
+RATE_SEEDS  ?= 1-8
+RATE_GROUPS ?= 6
+RATE_DEPTHS ?=
+RATE_JOBS   ?= 3
+RATE_SCRIPT  = $(PYTHON) scripts/rate_sustained.py --jobs $(RATE_JOBS) --models $(CHECK_MODELS)
+
+.PHONY: rate-58 rate-58-bad
+
+rate-58:
+	$(RATE_SCRIPT) --work $(RATE_WORK) --seeds $(RATE_SEEDS) --groups $(RATE_GROUPS) $(addprefix --depth ,$(RATE_DEPTHS))
+
+# The bad cases reuse seed 1's case: once with one expected result changed
+# in its last digit, and once with a bench that passes without a rate.
+RATE_BAD = $(RATE_WORK)-bad
+
+rate-58-bad:
+	rm -rf $(RATE_BAD)
+	$(RATE_SCRIPT) --work $(RATE_BAD) --seeds 1 --report-only
+	awk 'NR == 2 { $$0 = substr($$0, 1, 15) (substr($$0, 16, 1) == "0" ? "1" : "0") } { print }' \
+	  $(RATE_BAD)/cases/seed1/workload58.result.hex > $(RATE_BAD)/result.hex
+	mv $(RATE_BAD)/result.hex $(RATE_BAD)/cases/seed1/workload58.result.hex
+	printf '#!/bin/sh\necho BENCH PASS\n' > $(RATE_BAD)/silent_bench
+	chmod +x $(RATE_BAD)/silent_bench
+	-$(RATE_SCRIPT) --work $(RATE_BAD) --seeds 1 --reuse-cases --bench $(RATE_BAD)/depth*/obj/bench > $(RATE_BAD)/results.log 2>&1
+	-$(RATE_SCRIPT) --work $(RATE_BAD) --seeds 1 --reuse-cases --bench $(RATE_BAD)/silent_bench > $(RATE_BAD)/silent.log 2>&1
+	grep -h 'RATE-58' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
+	grep -q 'RATE-58 FAIL depth [0-9]*, seed 1: bench failed: ERROR .* result mismatch' $(RATE_BAD)/results.log
+	grep -q 'RATE-58 FAIL depth [0-9]*, seed 1: rate lines not found' $(RATE_BAD)/silent.log
+	! grep -q 'RATE-58 PASS' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
+	@echo "rate_sustained failed the changed result and the bench without a rate, as it must"

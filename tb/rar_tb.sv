@@ -184,6 +184,7 @@ module rar_tb;
   logic [31:0] lane1_word   [LANE_DEPTH];
   logic [63:0] result_word  [RESULT_DEPTH];
   string       case_name    = "";
+  string       case_folder  = "tests/cases/";
 
   function automatic int saturate(input int count);
     return count > 255 ? 255 : count;
@@ -193,7 +194,7 @@ module rar_tb;
     for (int index = 0; index < 16; index++) begin
       case_cfg[index] = 32'hFFFF_FFFF;
     end
-    $readmemh({"tests/cases/", name, ".cfg.hex"}, case_cfg);
+    $readmemh({case_folder, name, ".cfg.hex"}, case_cfg);
     if (case_cfg[15] == 32'hFFFF_FFFF || case_cfg[0] > LANE_DEPTH || case_cfg[1] > LANE_DEPTH || case_cfg[2] > RESULT_DEPTH) begin
       $display("ERROR case %s: configuration missing or too large", name);
       $display("BENCH FAIL %s: case files", test_name);
@@ -238,7 +239,7 @@ module rar_tb;
     for (int index = 0; index < RESULT_DEPTH; index++) begin
       result_word[index] = 64'hFFFF_FFFF_FFFF_FFFF;
     end
-    $readmemh({"tests/cases/", name, ".result.hex"}, result_word);
+    $readmemh({case_folder, name, ".result.hex"}, result_word);
     for (int index = 0; index < count; index++) begin
       if (into_other) begin
         other_queue[result_word[index][49:48]].push_back(result_word[index]);
@@ -254,6 +255,17 @@ module rar_tb;
       left += expected_queue[part].size();
     end
     return left;
+  endfunction
+
+  // A word that the partition owes later left too early
+  function automatic string order_note(input int part, input logic [63:0] word, input logic [63:0] head);
+    foreach (expected_queue[part][index]) begin
+      if (expected_queue[part][index] == word) begin
+        return $sformatf(" (out of order: group %0d slot %0d came %0d results early, before group %0d slot %0d)",
+                         word[63:50], word[47:46], index + 1, head[63:50], head[47:46]);
+      end
+    end
+    return "";
   endfunction
 
   function automatic void take_result(input logic [63:0] word);
@@ -273,7 +285,8 @@ module rar_tb;
     main_head = expected_queue[part].pop_front();
     if (!either_mode) begin
       if (word != main_head) begin
-        fail($sformatf("partition %0d result mismatch: got %s, expected %s", part, describe(word), describe(main_head)));
+        fail($sformatf("partition %0d result mismatch: got %s, expected %s%s", part, describe(word), describe(main_head),
+                       order_note(part, word, main_head)));
       end
       return;
     end
@@ -811,8 +824,8 @@ module rar_tb;
       lane0_word[index] = 32'd0;
       lane1_word[index] = 32'd0;
     end
-    $readmemh({"tests/cases/", name, ".lane0.hex"}, lane0_word);
-    $readmemh({"tests/cases/", name, ".lane1.hex"}, lane1_word);
+    $readmemh({case_folder, name, ".lane0.hex"}, lane0_word);
+    $readmemh({case_folder, name, ".lane1.hex"}, lane1_word);
     load_results(name, int'(case_cfg[2]), 1'b0);
     if (results_left() != int'(case_cfg[2])) begin
       fail($sformatf("case %s: %0d of %0d result words read", name, results_left(), case_cfg[2]));
@@ -897,6 +910,9 @@ module rar_tb;
   // Runs
   // ===========================================================================
 
+  // A measurement of other cases of a workload may lower the floor
+  int rate_floor = RATE_FLOOR;
+
   task automatic run_workload(input string figure);
     longint rate;
     power_up();
@@ -912,14 +928,20 @@ module rar_tb;
     $display("FIGURE %s %0d", figure, rate);
     $display("FIGURE echo_from_ns %0d", longint'(first_echo_time));
     $display("FIGURE echo_to_ns %0d", longint'(last_echo_time));
-    if (rate < RATE_FLOOR) begin
-      fail($sformatf("echo rate %0d per 1000 cycles is below %0d", rate, RATE_FLOOR));
+    if (rate < rate_floor) begin
+      fail($sformatf("echo rate %0d per 1000 cycles is below %0d", rate, rate_floor));
     end
   endtask
 
   task automatic run_directed(input string name);
     power_up();
     run_case(name, 30000);
+  endtask
+
+  // group_order closes each group while the half before it waits
+  task automatic run_frames();
+    run_directed("frames");
+    run_case("group_order", 30000);
   endtask
 
   // The order groups of targets hold their lanes through every readout
@@ -1501,6 +1523,8 @@ module rar_tb;
     shadow_defaults();
     ring_trace   = $test$plusargs("ring_trace");
     result_trace = $test$plusargs("result_trace");
+    void'($value$plusargs("case_folder=%s", case_folder));
+    void'($value$plusargs("rate_floor=%d", rate_floor));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1510,7 +1534,7 @@ module rar_tb;
       "workload":      run_workload("echo_rate_milli");
       "workload58":    run_workload("echo_rate_58_milli");
       "targets":       run_targets();
-      "frames":        run_directed("frames");
+      "frames":        run_frames();
       "protocol":      run_protocol();
       "counter_flags": run_counter_flags();
       "backpressure":  run_backpressure();
