@@ -495,10 +495,14 @@ RATE_DEPTHS ?=
 RATE_JOBS   ?= 3
 RATE_SCRIPT  = $(PYTHON) scripts/rate_sustained.py --jobs $(RATE_JOBS) --models $(CHECK_MODELS)
 
-.PHONY: rate-58 rate-58-bad
+.PHONY: rate-58 rate-58-bad rate-spec
 
 rate-58:
 	$(RATE_SCRIPT) --work $(RATE_WORK) --seeds $(RATE_SEEDS) --groups $(RATE_GROUPS) $(addprefix --depth ,$(RATE_DEPTHS))
+
+# The same workload at the specification's intervals
+rate-spec:
+	$(RATE_SCRIPT) --work build/rate-spec --seeds $(RATE_SEEDS) --groups $(RATE_GROUPS) --intervals 3840,3936,4032
 
 # The bad cases reuse seed 1's case: once with one expected result changed
 # in its last digit, and once with a bench that passes without a rate.
@@ -514,8 +518,8 @@ rate-58-bad:
 	chmod +x $(RATE_BAD)/silent_bench
 	-$(RATE_SCRIPT) --work $(RATE_BAD) --seeds 1 --reuse-cases --bench $(RATE_BAD)/depth*/obj/bench > $(RATE_BAD)/results.log 2>&1
 	-$(RATE_SCRIPT) --work $(RATE_BAD) --seeds 1 --reuse-cases --bench $(RATE_BAD)/silent_bench > $(RATE_BAD)/silent.log 2>&1
-	grep -h 'RATE-58' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
-	grep -q 'RATE-58 FAIL depth [0-9]*, seed 1: bench failed: ERROR .* result mismatch' $(RATE_BAD)/results.log
-	grep -q 'RATE-58 FAIL depth [0-9]*, seed 1: rate lines not found' $(RATE_BAD)/silent.log
-	! grep -q 'RATE-58 PASS' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
+	grep -h '^RATE ' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
+	grep -q 'RATE FAIL depth [0-9]*, seed 1: bench failed: ERROR .* result mismatch' $(RATE_BAD)/results.log
+	grep -q 'RATE FAIL depth [0-9]*, seed 1: rate lines not found' $(RATE_BAD)/silent.log
+	! grep -q 'RATE PASS' $(RATE_BAD)/results.log $(RATE_BAD)/silent.log
 	@echo "rate_sustained failed the changed result and the bench without a rate, as it must"

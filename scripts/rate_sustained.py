@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# rate_sustained.py : sustained 58-bin echo rate over random seeds
+# rate_sustained.py : sustained echo rate over random seeds
 # =============================================================================
 
 import argparse
@@ -21,8 +21,9 @@ import gen_cases
 from rar_model import Settings
 
 # Workload of the workload58 run, with a random pixel, train, lane and time
-# for every echo
-SETTINGS         = Settings(intervals=(3712, 3712, 3712), floor=3, threshold=13)
+# for every echo. --intervals gives other pulse intervals, such as the
+# specification's 3840, 3936 and 4032.
+INTERVALS        = (3712, 3712, 3712)
 PIXELS           = 16
 ECHOES_PER_PIXEL = 512
 FIRST_GROUP      = 100
@@ -46,28 +47,33 @@ class RunError(Exception):
 # Cases
 # =============================================================================
 
-def sustained_case(seed, groups):
+def settings_of(intervals):
+    return Settings(intervals=tuple(intervals), floor=3, threshold=13)
+
+
+def sustained_case(seed, groups, settings):
     rng      = random.Random(seed)
     lanes    = gen_cases.start(0x1F)
     contents = []
     for group in range(FIRST_GROUP, FIRST_GROUP + groups):
-        echoes = [gen_cases.noise_echo(rng, group << 4 | rng.randrange(PIXELS), SETTINGS)
+        echoes = [gen_cases.noise_echo(rng, group << 4 | rng.randrange(PIXELS), settings)
                   for _ in range(PIXELS * ECHOES_PER_PIXEL)]
         contents.append((group, gen_cases.split(rng, echoes)))
     gen_cases.add_frame(lanes, 0x20, contents)
     return lanes
 
 
-def write_case(folder, seed, groups, reuse):
+def write_case(folder, seed, groups, reuse, intervals):
     if reuse and (folder / f"{CASE}.cfg.hex").exists():
         return folder
-    lanes = sustained_case(seed, groups)
+    settings = settings_of(intervals)
+    lanes    = sustained_case(seed, groups, settings)
     for lane_number, words in enumerate(lanes):
         if len(words) > LANE_DEPTH:
             raise RunError(f"seed {seed}: lane {lane_number} holds {len(words)} words, the bench takes {LANE_DEPTH}")
     folder.mkdir(parents=True, exist_ok=True)
     with contextlib.redirect_stdout(io.StringIO()):
-        files = gen_cases.case_files(CASE, lanes, SETTINGS)
+        files = gen_cases.case_files(CASE, lanes, settings)
     for name, text in files.items():
         (folder / name).write_text(text)
     return folder
@@ -169,22 +175,24 @@ def main():
     parser.add_argument("--bench", type=Path, help="a built bench, instead of building one")
     parser.add_argument("--reuse-cases", action="store_true", help="keep case files that exist")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
+    parser.add_argument("--intervals", type=lambda text: [int(value) for value in text.split(",")], default=list(INTERVALS),
+                        help="three pulse intervals in time units, for example 3840,3936,4032")
     parser.add_argument("--report-only", action="store_true", help="give the rates without judging them")
     options = parser.parse_args()
 
     rtl_depth = re.search(r"MERGE_DEPTH\s*=\s*(\d+)", (ROOT / "rtl/rar_part.sv").read_text())
     if not options.depth and not rtl_depth:
-        print("RATE-58 FAIL: no MERGE_DEPTH default in rtl/rar_part.sv")
+        print("RATE FAIL: no MERGE_DEPTH default in rtl/rar_part.sv")
         return 1
     depths  = options.depth or [int(rtl_depth.group(1))]
     work    = options.work.resolve()
     commit  = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True)
     changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "model"], cwd=ROOT,
                              capture_output=True, text=True)
-    print(f"RATE-58 source: commit {commit.stdout.strip() or 'unknown'}"
+    print(f"RATE source: commit {commit.stdout.strip() or 'unknown'}"
           f"{', with uncommitted changes in rtl, tb or model' if changed.stdout.strip() else ''}")
-    print(f"RATE-58 workload: {options.groups} groups of {PIXELS * ECHOES_PER_PIXEL} echoes, intervals "
-          f"{SETTINGS.intervals[0]}, seeds {','.join(map(str, options.seeds))}")
+    print(f"RATE workload: {options.groups} groups of {PIXELS * ECHOES_PER_PIXEL} echoes, intervals "
+          f"{','.join(map(str, options.intervals))}, seeds {','.join(map(str, options.seeds))}")
 
     failures  = []
     summary   = []
@@ -193,7 +201,8 @@ def main():
     # Cases, shared by every depth
     cases = {}
     with ProcessPoolExecutor(max_workers=options.jobs) as pool:
-        jobs = {seed: pool.submit(write_case, work / "cases" / f"seed{seed}", seed, options.groups, options.reuse_cases)
+        jobs = {seed: pool.submit(write_case, work / "cases" / f"seed{seed}", seed, options.groups, options.reuse_cases,
+                                   options.intervals)
                 for seed in options.seeds}
         for seed, job in jobs.items():
             try:
@@ -222,17 +231,17 @@ def main():
                     failures.append(f"depth {depth}, {error}")
                     continue
                 rates.append(echoes / cycles)
-                print(f"RATE-58 depth {depth} seed {seed:3}: {echoes} echoes in {cycles} cycles, {echoes / cycles:.3f} per cycle")
+                print(f"RATE depth {depth} seed {seed:3}: {echoes} echoes in {cycles} cycles, {echoes / cycles:.3f} per cycle")
             all_rates += rates
             if rates:
                 below = sum(rate < RATE_GOAL for rate in rates)
-                summary.append(f"RATE-58 depth {depth}: {len(rates)} seed{'s' if len(rates) != 1 else ''}, min {min(rates):.3f}, max {max(rates):.3f}, "
+                summary.append(f"RATE depth {depth}: {len(rates)} seed{'s' if len(rates) != 1 else ''}, min {min(rates):.3f}, max {max(rates):.3f}, "
                                f"mean {statistics.mean(rates):.3f} per cycle, {below} below {RATE_GOAL}")
 
     for line in summary:
         print(line)
     for failure in failures:
-        print(f"RATE-58 FAIL {failure}")
+        print(f"RATE FAIL {failure}")
     if failures or not summary:
         return 1
 
@@ -240,9 +249,9 @@ def main():
     if not options.depth and not options.report_only:
         below = [rate for rate in all_rates if rate < RATE_GOAL]
         if below:
-            print(f"RATE-58 MISS: {len(below)} of {len(all_rates)} runs at MERGE_DEPTH {depths[0]} below {RATE_GOAL} per cycle")
+            print(f"RATE MISS: {len(below)} of {len(all_rates)} runs at MERGE_DEPTH {depths[0]} below {RATE_GOAL} per cycle")
             return 1
-    print("RATE-58 PASS: every run passed the bench and gave its rate"
+    print("RATE PASS: every run passed the bench and gave its rate"
           + ("" if options.depth or options.report_only else f", none below {RATE_GOAL} per cycle"))
     return 0
 
