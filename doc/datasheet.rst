@@ -494,7 +494,28 @@ can lie above the bound, as section 15 shows for depth 16 (1.908 against
 1.81). The rate at the specification's intervals is measured by the workload
 run (``FIGURE echo_rate_milli``), and the rate at 58 bins by the workload58
 run (``FIGURE echo_rate_58_milli``). Both runs fail below 1.6 echoes per
-cycle.
+cycle. Each is one case of four groups with exactly 2,048 echoes per
+partition in every group, half on each lane.
+
+A sustained workload lowers the rate. ``make rate-spec`` and ``make rate-58``
+run the top's testbench on six consecutive groups of 8,192 echoes, with
+pixel, train, lane and time drawn at random for every echo, both lanes valid
+in every cycle and ``result_ready`` high, and take the rate with the
+testbench's formula. At ``MERGE_DEPTH`` 5 the results over eight seeds are
+listed below.
+
+.. table:: Sustained rate at MERGE_DEPTH 5, eight seeds (commit 2f9fe40)
+
+   ========================= ================ ============ ============
+   Intervals (bins)          Make target      Rate, least  Rate, most
+   ========================= ================ ============ ============
+   60, 61.5, 63              ``rate-spec``    1.704        1.729
+   58, 58, 58                ``rate-58``      1.568        1.596
+   ========================= ================ ============ ============
+
+The requirement's 1.6 echoes per cycle at the specification's intervals is
+met. With all three intervals at 58 bins the sustained rate misses 1.6, and
+the miss is listed in ``signoff/pending`` (section 15).
 
 14. SRAM timing budget
 ----------------------
@@ -573,9 +594,19 @@ record of the run log keeps with their run.
    16    24,058   4,290   1.807                1.908
    ===== ======== ======= ==================== =============================
 
-Depth 4 misses 1.6 echoes per cycle at 58 bins, so ``MERGE_DEPTH`` is 5, the
-nearest to 17,000 cells of the depths that sustain it. Its margin at 58 bins is
-small (1.602), while the specification's intervals give 1.753.
+The rates in the table come from the single case of the workload58 run. On
+that case depth 4 misses 1.6 echoes per cycle at 58 bins, so ``MERGE_DEPTH``
+was set to 5, the nearest to 17,000 cells of the depths that passed.
+
+The sustained workload of section 13 gives less. At 58 bins, depth 5 gives
+1.568 to 1.596 over eight seeds, and depths 6 and 8 give 1.580 to 1.613 and
+1.613 to 1.652 over four seeds each (``make rate-58 RATE_DEPTHS="6 8"
+RATE_SEEDS=1-4``, on the bench of commit 7975ad7). Depth 8 is the smallest
+depth measured that sustains 1.6 at 58 bins. It needs about 19,200 cells,
+some 10% more than depth 5, which the partition's outline (die area at most
+1,071,000 um2) cannot hold at the required starting utilization of 56%.
+``MERGE_DEPTH`` therefore stays at 5. It sustains 1.704 to 1.729 at the
+specification's intervals, and the 58-bin figure is a listed miss.
 
 The placed cells of each level in run release-7 are listed by class below,
 from ``make cell-table`` on the final databases, with decap and fill cells
