@@ -181,6 +181,10 @@ Settings are the defaults unless stated. The cases are listed below.
                                      its copy of frame 52.
    ``flag_range``    120 150         Group 62 with default settings, and out-of-range times   ``dropped`` of partitions 0
                                      in partitions 0 (3 echoes) and 2 (5 echoes) only.        and 2 alone
+   ``group_order``   63 52           Frames 71 to 80, each of groups ``g``, ``g+1`` and       group order when a close
+                                     ``g+2`` from ``g`` = 5894 in steps of four. Every        meets the other half waiting
+                                     second frame has only the end-of-group markers, and      or being read out
+                                     the others up to three echoes in ``g`` per partition.
    ================= =============== ======================================================== ==============================
 
 In the frames, sparse, idle_order, drops and slip cases, each pixel has none,
@@ -322,7 +326,8 @@ The first two runs and the directed runs take both lanes in every cycle with
    ``targets``        ``targets``,              results word for word
                       ``high_floor``,
                       ``saturation``
-   ``frames``         ``frames``                results word for word
+   ``frames``         ``frames``,               results word for word, each partition's in group order and
+                      ``group_order``           slot order
    ``protocol``       ``sparse``,               results word for word, the second case from the idle state
                       ``idle_order``
    ``counter_flags``  ``flag_slip``,            ``TRACKER`` at hop 0 and ``STATUS`` at hops 1 to 4 after reset
@@ -472,6 +477,11 @@ design without the fix.
 
 R9 and R11 are layout checks. The assertion of R10 on ``A_BIST_EN`` sits in
 the RTL, since the testbench does not look inside the design.
+
+The workload runs measure one case each. The sustained rate over random
+cases of six groups is measured outside sign-off by ``make rate-spec`` and
+``make rate-58`` (datasheet, section 13). ``make rate-58`` fails at
+``MERGE_DEPTH`` 5, and its miss is listed in ``signoff/pending``.
 
 2.6 Surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~
