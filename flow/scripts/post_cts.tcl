@@ -31,5 +31,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
 detailed_placement
 check_placement -verbose
