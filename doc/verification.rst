@@ -617,7 +617,9 @@ The bench cannot see a clock gate's enable that is wrong by a cycle in a bin
 that no case uses (case P3 of the plan's review). ``make check-gating`` in
 CI therefore proves each unit changed since release 1.1 against release 1.1's
 RTL, whose files are committed under ``tests/gating/release-1.1``. The proofs
-are PDR proofs by SymbiYosys, from reset and cycle by cycle.
+are PDR proofs by SymbiYosys, from reset and cycle by cycle. ``rar_readout``
+changed in function after release 1.1 (group order, issue 23), so it has no
+proof. The check fails when any other unit has changed.
 
 .. table:: Proofs of the units changed since release 1.1
 

@@ -361,6 +361,11 @@ GATING          = build/check-gating
 GATING_RELEASE  = b8af0d1
 GATING_COPIES   = tests/gating/release-1.1
 GATING_UNITS    = $(sort $(basename $(notdir $(wildcard $(GATING_COPIES)/*.sv))))
+
+# Units changed since release 1.1 in function, and so not proved equal to
+# it. rar_readout keeps group order after a close meets a waiting half
+# (issue 23), which the bench's group_order case tests.
+GATING_FUNCTIONAL = rar_readout
 GATING_LIBERTY  = $(call stdcell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C)
 GATING_OLD_RTL  = $(foreach file,$(CHECK_RTL),$(or $(wildcard $(CURDIR)/$(GATING_COPIES)/$(notdir $(file))),$(file)))
 GATING_WORK    ?= $(GATING)
@@ -427,8 +432,8 @@ check-gating:
 	if git cat-file -e $(GATING_RELEASE)^{commit} 2> /dev/null; then \
 	  changed=$$(git diff --name-only $(GATING_RELEASE) -- rtl | sed 's|^rtl/||; s|\.sv$$||' | sort | xargs); \
 	  echo "GATING: changed since release 1.1: $$changed"; \
-	  if [ "$$changed" != "$(GATING_UNITS)" ]; then \
-	    echo "GATING FAIL: copies in $(GATING_COPIES): $(GATING_UNITS)"; failed=1; \
+	  if [ "$$changed" != "$(sort $(GATING_UNITS) $(GATING_FUNCTIONAL))" ]; then \
+	    echo "GATING FAIL: expected changes: copies in $(GATING_COPIES) ($(GATING_UNITS)) and units changed in function ($(GATING_FUNCTIONAL))"; failed=1; \
 	  fi; \
 	  for unit in $(GATING_UNITS); do \
 	    git show $(GATING_RELEASE):rtl/$$unit.sv > $(GATING)/$$unit.release.sv; \
