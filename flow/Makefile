@@ -290,6 +290,7 @@ $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)
 	$(call eco_round,$(TOP),base,eco1,design)
 	$(call eco_round,$(TOP),eco1,eco2,timing)
 	$(call eco_round,$(TOP),eco2,eco,timing)
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/filler_overlaps.tcl RUN_LOG_NAME_STEM=5_6_fillers
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Partition boundary
