@@ -318,10 +318,10 @@ partition.
    ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
    ================================================ ===== ============= ==========================
 
-The trial builds of release 1.2 found the faults below in the flow. All but
-F5 were fixed before the next build, and F5 is open. Runs release-11 and
-release-12 are recorded in ``runs/release-11.rst``, release-13 and trial-13
-in ``runs/release-13.rst``.
+The builds of release 1.2 found the faults below in the flow. All but F9
+were fixed before the next build, and F9 is open. Runs release-11 and release-12 are recorded
+in ``runs/release-11.rst``, release-13 and trial-13 in ``runs/release-13.rst``,
+and trial-14 and release-14 in ``runs/release-14.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -354,19 +354,40 @@ in ``runs/release-13.rst``.
        then read 246 ps at the typical corner (limit 150 ps).
      - A legalization that moves any cell more than 30 um counts as failed
        and is repeated with the neighbours freed.
-   * - F5 The top's spine is full at its west end (open)
+   * - F5 The top's spine is full at its west end
      - The FIFOs of ``u_part0`` and ``u_part2`` both lie at the spine's
-       west end, below the partitions' echo pins, and the trees of the
-       gated entries add their buffers there. Legalization failed on FIFO
-       registers after the repair at global route (release-11) and in the
-       tree step (trial-13). A partial blockage of 70% there was not
-       honoured by the global placer, and legalization then failed on 657
-       registers. Placement without the timing-driven passes left room for
-       the tree, but read -0.51 ns of setup at global route, and the first
-       repair round's legalization then moved 148 cells over 30 um.
-     - Open. Not yet fixed in release 1.2.
+       west end, below the partitions' echo pins. Timing-driven placement
+       kept its virtual repairs and raised its target density from 0.80 to
+       up to 0.89, so the westmost 50 um of the spine held 100% cells, and
+       legalization failed there after the repair at global route
+       (release-11) and in the tree step (trial-13). Without timing-driven
+       placement the tree passed, but setup read -0.51 ns at global route.
+     - Timing-driven placement discards its virtual repairs
+       (``GPL_KEEP_OVERFLOW`` 0) and keeps its net weights. In trial-14 the
+       target density stayed at 0.80, no 50 um bin of the spine held over
+       85% cells after placement, and the tree step passed.
    * - F6 Hold at the partition's fast corner
      - With the smaller tree buffers a gated branch is clocked 0.28 ns ahead
        of the register tree, and sign-off read hold +0.024 ns after rounds
        that repaired to 0.05 ns (trial-13).
      - The rounds repair hold to 0.08 ns.
+   * - F7 Chains of setup-repair buffers at the top
+     - The tree step's setup repair strung 52 single-load ``rebuffer``
+       cells into six chains of 4 to 14 ``sg13g2_buf_1``. Twelve of them
+       took 2.2 ns of a lane input's path, and the first repair round read
+       -0.92 ns (release-14).
+     - The tree step removes every chain of three or more after its repair
+       (FLW-0720).
+   * - F8 Fill over a repair round's decap
+     - The top's third round placed fill on 146 of its own decap cells
+       (DPL-0033), since the detailed placer's site grid dated from before
+       that decap (release-14).
+     - After the rounds the top's recipe removes fill that overlaps a cell
+       and fills the gaps again in a fresh session (FLW-0721).
+   * - F9 The top's lane inputs miss setup (open)
+     - Sign-off reads -0.310 ns on 17 lane inputs into the echo steering's
+       group tracker. Their budget is measured from a gated FIFO entry's
+       clock, which the tree delivers 0.51 ns after the tracker's
+       registers, and the repair rounds size cells only (release-14).
+     - Open. The gated branches need balancing with the spine's other
+       registers, or the tracker's input logic must be made shallower.

@@ -54,6 +54,9 @@ abstract are marked (est).
    release-13           partition ECO   \-         \-         \-        \-       not run   \-           54febd4
    trial-13 rar_part    sign-off        +0.269     0          +0.024    0        0         1.0709 die   2b1a491
    trial-13 rar_top     tree step       \-         \-         \-        \-       not run   5.0548 die   2b1a491
+   trial-14 rar_top     global route    -0.04 est  -0.04 est  \-        0        not run   5.0390 die   0294c2f
+   release-14 rar_part  sign-off        +0.108     0          +0.075    0        0         1.0671 die   e257d8d
+   release-14 rar_top   sign-off        -0.310     -3.211     +0.080    0        0         5.0390 die   e257d8d
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

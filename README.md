@@ -10,53 +10,78 @@ placed four times under the top, `rar_top`.
 
 ![rar_top with its four partitions](runs/rar_top.png)
 
-## Release 1.2 (in progress)
+## Release 1.2 (not signed off)
 
-Release 1.2 lowers the energy that the standard cells draw over the peak
-workload's window to at most 85% of release 1.1's at both levels (issue 17),
-with release 1.1's function, rates, outline, pins, taps and testbench. It
-is not released yet: no run of `make signoff` has passed at its commit.
+Release 1.2 is a new layout of both levels from the RTL frozen at `db4409f`.
+That RTL mends the order of a partition's results (issue 23): a partition
+kept group order only while each group closed after the readout of the one
+before it had started, and now keeps it in every case
+(`doc/interface.rst`, section 6). It also holds the power changes of
+`440dda1` (clock gates on the top's FIFO entries and staging registers, and
+SRAM test strobes active only in bist mode, `doc/design_review.rst`
+section 4). Issue 17's further power work and its documents are deferred.
+Every mask changes, since both levels were placed and routed again.
 
-The breakdown of release 1.1's power (`make power-table`, tables under
-`runs/power-1.1`) showed a clock tree of `sg13g2_buf_16` throughout, and
-1,800 FIFO registers at the top reloaded in every cycle. Three changes were
-made, as section 4 of `doc/design_review.rst` derives:
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran at `e257d8d` as run
+`release-14` (`runs/release-14.rst`):
 
-- clock trees of `sg13g2_buf_4` leaves and an `sg13g2_buf_8` trunk,
-- a clock gate on each of the top's 60 stored FIFO entries,
-- staging registers at the top that load only for a write to their FIFO.
+```
+make signoff from e257d8d, 2026-12-26 16:36 UTC
+handoff: PASS
+rar_part: SIGNOFF PASS rar_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record [exit 0]
+rar_top: SIGNOFF OPEN rar_top (not signed off): 28 passed; open: slack, goals; not applicable: frozen, rebuilt, faults, record [exit 0]
+check-four-state: PASS
+check-scan: PASS
+check-flat-timing: FAIL
+check-targets: PASS
+cell-table: PASS
+ir-map: PASS
+power-table: PASS
+rar_part --release: SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults [exit 0]
+rar_top --release: SIGNOFF FAIL rar_top (not signed off): 29 passed; failed: slack, goals; not applicable: frozen, rebuilt, faults [exit 1]
+```
 
-The SRAM's test-port strobes are now active only in bist mode. The SRAM's
-Liberty had charged every functional access on both clock pins, so this
-halves the SRAM figure of the analysis without saving energy (datasheet,
-section 18.3). Every changed RTL unit is proved against release 1.1's RTL by
-`make check-gating`, and the locked bench passes at both levels with
-release 1.1's rates.
+The partition is signed off: `signoff` passed every check of
+`signoff/rar_part.toml`, and its release bars passed too. The top is not
+signed off. Its setup at the slow corner reads -0.310 ns on 17 of 5,863
+endpoints (-3.211 ns in total), all of them lane inputs into the echo
+steering's group tracker (`echo0_data[20]` to
+`u_echo_steer/head_successor[14]`), so `signoff` gives the top `SIGNOFF
+OPEN` with that miss pending, its release bars fail, the flat timing check
+fails with it, and `make signoff` fails. The port budget of those inputs is measured from the clock pin of a
+gated FIFO entry, which the tree clocks 0.51 ns after the tracker's
+registers, and the 15 cells after the input buffer then need 0.31
+ns more than the budget leaves (`runs/release-14.rst`, section 4).
 
-The partition is close to release. In trial-13 (`runs/release-13.rst`) its
-standard cells draw 27.09 mW in the window, 3,690 nJ against the goal of
-4,290 nJ (release 1.1: 5,050 nJ), and sign-off passed every check but the
-record, which needs a recorded run, and clock slew at two pins, from a leaf
-buffer that has since been enlarged. Its setup slack is +0.269 ns and its
-hold slack +0.024 ns, which the repair rounds now raise. The table below
-gives that trial beside release 1.1 (run `release-10`).
+The miss and the open items are these:
 
-| Figure, partition | Release 1.1 (`release-10`, `b8af0d1`) | Trial-13 (`2b1a491`) |
-|---|---|---|
-| Standard cells, energy in the window | 5,050 nJ (37.09 mW) | 3,690 nJ (27.09 mW) |
-| Clock tree | 20.84 mW | 11.03 mW |
-| SRAMs, energy (corrected analysis) | 5,376 nJ (39.48 mW) | 2,713 nJ (19.92 mW) |
-| Setup, slow corner | +0.284 ns | +0.269 ns |
-| Hold, fast corner | +0.033 ns | +0.024 ns |
-| Clock-pin slew, typical corner | 93.2 ps | 190.3 ps (fixed in `35e2c38`, not yet rebuilt) |
-| Static drop | 0.175% | 0.168% |
+- The top's setup (`rar_top:slack`, `rar_top:goals:setup_slack_ns`,
+  `check-flat-timing` in `signoff/pending`). The clock tree balances the
+  gated FIFO branches 0.5 ns after the rest of the spine's registers, and
+  the three repair rounds size cells only. The next layout needs the gated
+  branches balanced with the tracker's registers, or the tracker's input
+  logic made shallower.
+- The sustained rate with all three intervals at 58 bins is 1.568 to 1.596
+  echoes per cycle at `MERGE_DEPTH` 5 (`make rate-58`, eight seeds of six
+  groups, commit `2f9fe40`), under the plan's 1.6 (`rate-58` in
+  `signoff/pending`). The workload58 run's 1,602 is one case of four groups
+  with exactly 2,048 echoes per partition each. At the specification's
+  intervals the sustained rate is 1.704 to 1.729 (`make rate-spec`), so the
+  requirement's 1.6 is met. Depth 8 sustains 1.613 to 1.652 at 58 bins but
+  needs about 10% more cells than the partition's outline holds at 56%
+  starting utilization, so the depth stays 5 (datasheet, sections 13 and 15).
+- A BIST start while a BIST runs is refused, but it clears `bist_done` and
+  `bist_fail` of the run in progress, so a mismatch found before it is not
+  reported (`rtl/rar_mbist.sv`; interface specification, section 9). The
+  documented procedure starts BIST only when the partition is idle. The RTL
+  is unchanged here.
+- Issue 17's deliverables beyond the RTL and the energy goals (the
+  breakdown before and after in the documents, tap currents, drop maps and
+  the datasheet's power section for release 1.2) are deferred.
+- Not run: the stricter copy of the PDK's antenna deck on the top's GDS, and
+  any transient or dynamic drop analysis.
 
-The top is not built yet. Its FIFOs for two partitions share the west end of
-the spine, which the gated entries' clock trees fill beyond what
-legalization can place (case F5 of `doc/design_review.rst`, runs
-`release-11` and trial-13). Until a run of `make signoff` passes at a
-release commit, the targets table below gives release 1.1, and
-`signoff/pending` holds the top's energy goal, which release 1.1 misses.
+The targets table below gives release 1.2's figures from run `release-14`.
 
 ## Release 1.1
 
@@ -114,8 +139,7 @@ touched run there. These are the masks to order:
 The project's own checks passed in the same run (four-state simulation, scan
 shift simulation of every chain, flat timing in every mode and corner, and
 the targets), and the mask list, the hand-off views with their manifest, the
-cell table and the drop maps were made. Commits after `b8af0d1`
-change only the documents, the run records and the files under `runs/`.
+cell table and the drop maps were made.
 
 The following items stay open. None of them is a signed-off target.
 
@@ -166,6 +190,12 @@ make -C flow release-1.1 NUM_CORES=8
 beside it, since its make unpacks release 1.0 from git, and builds release
 1.0 and the metal-only change on it. The `release-1.1` target has not been
 run yet; release 1.1 itself was built and signed off in run `release-10`.
+
+The files of release 1.1's metal-only change stay in this tree, outside the
+build and CI: `eco/` (the change files and `make_change.py`),
+`flow/scripts/metal_eco.tcl`, `scripts/mask_layers.py` and its failing case
+`tests/cases/activ_added.py`. They run at commit `b8af0d1`, whose make and
+CI use them; no target of this tree names them.
 Each release can also be signed off in a
 worktree of its own commit, as its README describes:
 
@@ -177,42 +207,46 @@ make -C ../rar-1.1 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ## Targets and measured results
 
 Each target of the specification is listed with its measurement in run
-`release-10` at commit `b8af0d1`, release 1.1.
+`release-14` at commit `e257d8d`, release 1.2. Release 1.1's figures are in
+`runs/release-10.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 | release-10 (bench `workload`) | `b8af0d1` |
-| Sustained rate, 58-bin intervals | at least 1,600 | 1,602 | release-10 (bench `workload58`) | `b8af0d1` |
-| Partition size | about 17,000 cells | 17,508 synthesized, 21,416 placed | release-10 | `b8af0d1` |
-| Top size, own cells | about 12,000 cells | 18,748 synthesized, 22,241 placed | release-10 | `b8af0d1` |
-| Block size | about 80,000 placed cells | 107,905 placed (82,933 logic cells of all levels in the new synthesis) | release-10 (cell table) | `b8af0d1` |
-| Partition starting utilization | 56% | 55.82% (release 1.0's floorplan) | release-10 (own check) | `b8af0d1` |
-| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1065.96 um (1,070,906 um2) | release-10 | `b8af0d1` |
-| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2419.20 um (5,054,773 um2), spine 241.92 um | release-10 | `b8af0d1` |
-| Channels between partitions | at most 40 um | 39.84 um | release-10 (own check) | `b8af0d1` |
-| Setup, partition, slow | at least 0 | +0.284 ns | release-10 | `b8af0d1` |
-| Hold, partition, fast | at least 0 | +0.033 ns | release-10 | `b8af0d1` |
-| Clock-pin slew, partition | at most 150 ps | 93.2 ps | release-10 | `b8af0d1` |
-| Setup, top, slow | at least 0 | +0.056 ns (release 1.0: +0.058 ns) | release-10 | `b8af0d1` |
-| Hold, top, fast | at least 0 | +0.079 ns | release-10 | `b8af0d1` |
-| Clock-pin slew, top | at most 150 ps | 37.4 ps | release-10 | `b8af0d1` |
-| Static IR, partition | 0.6% | 0.175% at 76.57 mW (peak-workload window) | release-10 | `b8af0d1` |
-| Static IR, top | 1.0% | 0.76% at 342.9 mW for the block | release-10 | `b8af0d1` |
-| IR at 1.25 times peak power | 2% per rail, both levels added | 1.17% (VDD), 1.14% (VSS) | release-10 (own check) | `b8af0d1` |
-| Decap | at least 50% of free sites | 60.0% partition, 53.7% top | release-10 (own check) | `b8af0d1` |
-| Spare cells | 2% of cell area, every cell within 150 um | 2.07% partition and 2.19% top after the change; largest distance of a cell to its nearest cluster 136.0 um and 133.0 um | release-10 (own check) | `b8af0d1` |
-| Antenna, slew, capacitance | none over | pass at both levels | release-10 | `b8af0d1` |
-| Placement | legal | pass at both levels | release-10 | `b8af0d1` |
-| DRC | no error | pass at both levels, the top with all four partitions placed | release-10 | `b8af0d1` |
-| LVS | no error | pass at both levels | release-10 | `b8af0d1` |
-| Memory BIST in gate simulation | passes | passes on both levels' final netlists, with the new run `counter_flags` | release-10 | `b8af0d1` |
-| Mutants | 85% of 30, 70% of 20 | partition 86.7% and 90%, top 100% and 95% | release-10 | `b8af0d1` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-10 | `b8af0d1` |
-| Flat timing across the hierarchy | no miss | none in any mode or corner, setup +0.056 ns, hold +0.035 ns | release-10 (own check) | `b8af0d1` |
+| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-14; `make rate-spec` | `e257d8d`; `2f9fe40` |
+| Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-14 | `2f9fe40`; `e257d8d` |
+| Partition size | about 17,000 cells | 17,427 synthesized, 21,438 placed | release-14 | `e257d8d` |
+| Top size, own cells | about 12,000 cells | 15,589 synthesized, 20,927 placed | release-14 | `e257d8d` |
+| Block size | about 80,000 placed cells | 106,679 placed without decap and fill (four times 21,438 and 20,927); 79,794 logic cells of all levels | release-14 (cell table) | `e257d8d` |
+| Partition starting utilization | 56% | 56.17% | release-14 (own check) | `e257d8d` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-14 | `e257d8d` |
+| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-14 | `e257d8d` |
+| Channels between partitions | at most 40 um | 39.84 um | release-14 (own check) | `e257d8d` |
+| Setup, partition, slow | at least 0.05 ns | +0.108 ns | release-14 | `e257d8d` |
+| Hold, partition, fast | at least 0 | +0.075 ns | release-14 | `e257d8d` |
+| Clock-pin slew, partition | at most 150 ps | 58.1 ps | release-14 | `e257d8d` |
+| Setup, top, slow | at least 0.05 ns | missed: -0.310 ns on 17 endpoints, -3.211 ns in total | release-14 | `e257d8d` |
+| Hold, top, fast | at least 0 | +0.080 ns | release-14 | `e257d8d` |
+| Clock-pin slew, top | at most 150 ps | 129.8 ps | release-14 | `e257d8d` |
+| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,681 nJ and 2,295 nJ | release-14 | `e257d8d` |
+| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-14 | `e257d8d` |
+| Static IR, partition | 0.6% | 0.124% at 46.95 mW (peak-workload window) | release-14 | `e257d8d` |
+| Static IR, top | 1.0% | 0.49% at 204.66 mW for the block | release-14 | `e257d8d` |
+| IR at 1.25 times peak power | 2% per rail, both levels added | 0.58% (VDD), 0.77% (VSS) | release-14 (own check) | `e257d8d` |
+| Decap | at least 50% of free sites | 60.0% partition, 52.0% top | release-14 (own check) | `e257d8d` |
+| Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.11% top; largest distance of a cell to its nearest cluster 136.4 um and 132.7 um | release-14 (own check) | `e257d8d` |
+| Antenna, slew, capacitance | none over | pass at both levels | release-14 | `e257d8d` |
+| Placement | legal | pass at both levels | release-14 | `e257d8d` |
+| DRC | no error | pass at both levels, the top with all four partitions placed | release-14 | `e257d8d` |
+| LVS | no error | pass at both levels | release-14 | `e257d8d` |
+| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-14 | `e257d8d` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-14 | `e257d8d` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-14 | `e257d8d` |
+| Flat timing across the hierarchy | no miss | missed: setup -0.140 ns at the slow corner on the lane inputs that the top misses, hold -0.003 ns at the fast corner on four lane inputs into `u_echo_steer/skid_data`, whose input delay the flat netlist measures from a partition register clocked 0.22 ns earlier | release-14 (own check) | `e257d8d` |
 
 The four-state simulation and the scan shift simulation of every chain (5
-in the partition, 25 at the top) passed in `release-10`. The cell table of
-both levels by class is in the datasheet, section 15.
+in the partition, 25 at the top) passed in `release-14`. The datasheet's
+cell table by class (section 15) is still release-7's; `make cell-table`
+writes release 1.2's from the final databases.
 
 The partition's own layout is shown below.
 
@@ -227,13 +261,16 @@ made shallower and a close no longer costs a settling cycle, with every
 port's behaviour within `doc/interface.rst`. It changed again at `0b054a2`,
 for change request 14 (release 1.1): `STATUS` bit 6 of every partition and
 `TRACKER` bits 3 and 4 of the top flag a counter that is not zero
-(`doc/interface.rst` sections 7.2 and 7.3). It changed last at `440dda1`,
+(`doc/interface.rst` sections 7.2 and 7.3). It changed at `440dda1`,
 for the power recovery of release 1.2, from the breakdown of run
 `release-10` (`doc/design_review.rst` section 4): the SRAM's test-port
 strobes are active only in bist mode, each FIFO entry at the top has its
 own clock gate, and each FIFO's staging registers load only on a write to
-it. Release 1.0 (`7ba6e53`) keeps the RTL of `1c8349d` and release 1.1
-(`b8af0d1`) that of `0b054a2`. The RTL is frozen at `440dda1`.
+it. It changed last at `db4409f`, where `rar_readout` keeps the oldest
+waiting half through a readout, so that a partition's results leave in
+group order when a group closes while the half before it is still waiting
+(issue 23). Release 1.0 (`7ba6e53`) keeps the RTL of `1c8349d` and release
+1.1 (`b8af0d1`) that of `0b054a2`. The RTL is frozen at `db4409f`.
 
 ## Layout of the repository
 
@@ -264,7 +301,9 @@ make ci
 ```
 
 `make ci` regenerates and compares the test cases, runs the model's unit
-tests, runs the four-state simulation and its failing case, proves every RTL
+tests, shows that the verdict of `make signoff` fails on a missing, killed
+or partial sign-off run and on a non-zero exit (`make check-verdict-bad`),
+runs the four-state simulation and its failing case, proves every RTL
 unit changed since release 1.1 against release 1.1's RTL (`make
 check-gating`) and shows that proof failing on two planted wrong enables,
 runs `signoff run --only lock,design,bench,coverage` and the mutant check on
@@ -293,7 +332,12 @@ corner), and the targets that `signoff` does not measure. It ends with the
 cell table of both levels (`make cell-table`), the top's drop maps (`make
 ir-map`) and the power breakdown of both levels beside release 1.1's (`make
 power-table`, `build/power_table`). Each verdict goes to
-`build/signoff/summary.txt`.
+`build/signoff/summary.txt`, each `signoff` verdict with the command's exit
+status. The target passes only when `scripts/verdict_check.py` finds one
+`SIGNOFF PASS` line for each level (or `SIGNOFF OPEN`, which `signoff` gives
+only with every miss on the pending list), one `SIGNOFF PASS` line for each
+level's release bars, exit status 0 for all of them, and a PASS for every
+step and own check.
 
 Tracked files first take back the dates of their last recorded content
 (`scripts/stage_inputs.py`, record in `build/input_dates.json`), so a fresh
