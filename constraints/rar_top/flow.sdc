@@ -9,6 +9,9 @@ source constraints/rar_top/clocks.sdc
 # scan_en and scan_mode are left free here, so that the flow times and repairs
 # the shift paths together with the functional ones.
 
+# The lane and result inputs are repaired for hold 0.2 ns beyond their
+# budget (ports.sdc, hold margin of the data inputs).
+set input_hold_margin 0.20
 source constraints/rar_top/ports.sdc
 
 # Test controls

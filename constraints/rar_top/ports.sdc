@@ -16,18 +16,28 @@ set_load 0.010 [all_outputs]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# Hold margin of the data inputs
+# Sign-off's modes leave it at 0. The flow's SDC sets it, so that repair
+# gives the lane and result inputs hold beyond their budget: flat timing
+# measures their change from a partition register, which the tree clocks
+# about 0.2 ns before the top's mean at the fast corner (check-flat-timing
+# of run release-14, -0.003 ns on four lane inputs).
+if {![info exists input_hold_margin]} {
+  set input_hold_margin 0.0
+}
+
 # Echo lanes
 set echo_inputs  [get_ports {echo0_valid echo0_data[*] echo1_valid echo1_data[*]}]
 set echo_outputs [get_ports {echo0_ready echo1_ready}]
 set_input_delay  {*}$core_clock -max 3.300 $echo_inputs
-set_input_delay  {*}$core_clock -min 0.000 $echo_inputs
+set_input_delay  {*}$core_clock -min [expr {-$input_hold_margin}] $echo_inputs
 set_output_delay {*}$core_clock -max 3.300 $echo_outputs
 set_output_delay {*}$core_clock -min 0.000 $echo_outputs
 
 # Results
 set result_outputs [get_ports {result_valid result_data[*]}]
 set_input_delay  {*}$core_clock -max 2.900 [get_ports result_ready]
-set_input_delay  {*}$core_clock -min 0.000 [get_ports result_ready]
+set_input_delay  {*}$core_clock -min [expr {-$input_hold_margin}] [get_ports result_ready]
 set_output_delay {*}$core_clock -max 2.900 $result_outputs
 set_output_delay {*}$core_clock -min 0.000 $result_outputs
 

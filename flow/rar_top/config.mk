@@ -102,6 +102,20 @@ export SKIP_INCREMENTAL_REPAIR    = 1
 export CAP_MARGIN                 = 20
 export SLEW_MARGIN                = 20
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_SCRIPTS)/global_place_post.tcl
+
+# Useful skew after the tree (flow/scripts/useful_skew.tcl, design review
+# F9): registers with under 0.25 ns of setup slack at their data pins and
+# 0.8 ns or more on their own paths take the longest delay stage that keeps
+# a port register within 0.35 ns after the mean arrival. Sign-off allows
+# 0.5 ns, and its extraction put the tracker's registers 0.1 ns later
+# against the mean than the tree step's estimate (run release-14). Each
+# stage lists its cells from the leaf net on and its delay at the slow
+# corner in ns; the tree step measured 0.43 ns for the second.
+export USEFUL_SKEW_STAGES         = {sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_buf_4 0.55} {sg13g2_dlygate4sd2_1 sg13g2_buf_4 0.48} {sg13g2_dlygate4sd1_1 sg13g2_buf_4 0.40} \
+                                    {sg13g2_buf_2 sg13g2_buf_4 0.28} {sg13g2_buf_4 0.17}
+export USEFUL_SKEW_BELOW          = 0.25
+export USEFUL_SKEW_ROOM           = 0.8
+export USEFUL_SKEW_LIMIT          = 0.35
 export PRE_DETAIL_PLACE_TCL       = $(FLOW_SCRIPTS)/spare_cells.tcl
 export SCAN_CHAINS                = 20:clk 21:clk 22:clk 23:clk 24:ring_clk
 export SCAN_BLOCKS                = rar_part 5

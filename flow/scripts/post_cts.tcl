@@ -30,6 +30,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 
+# Useful skew, where a level sets it (the top)
+if {[info exists ::env(USEFUL_SKEW_STAGES)]} {
+  source $::env(FLOW_SCRIPTS)/useful_skew.tcl
+}
+
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
 detailed_placement
