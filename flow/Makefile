@@ -304,6 +304,7 @@ $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)
 	$(call eco_round,$(TOP),eco2,eco3,timing)
 	$(call skew_trim,$(TOP),eco3,eco)
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/filler_overlaps.tcl RUN_LOG_NAME_STEM=5_6_fillers
+	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/antenna_fix.tcl RUN_LOG_NAME_STEM=5_7_antenna_fix
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Partition boundary
