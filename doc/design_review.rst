@@ -318,10 +318,11 @@ partition.
    ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
    ================================================ ===== ============= ==========================
 
-The builds of release 1.2 found the faults below in the flow. All but F9
-were fixed before the next build, and F9 is open. Runs release-11 and release-12 are recorded
+The builds of release 1.2 found the faults below in the flow. F9 and F13
+are open; the others were fixed before the next build. Runs release-11 and release-12 are recorded
 in ``runs/release-11.rst``, release-13 and trial-13 in ``runs/release-13.rst``,
-and trial-14 and release-14 in ``runs/release-14.rst``.
+trial-14 and release-14 in ``runs/release-14.rst``, and release-15 in
+``runs/release-15.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -384,10 +385,54 @@ and trial-14 and release-14 in ``runs/release-14.rst``.
        that decap (release-14).
      - After the rounds the top's recipe removes fill that overlaps a cell
        and fills the gaps again in a fresh session (FLW-0721).
-   * - F9 The top's lane inputs miss setup (open)
-     - Sign-off reads -0.310 ns on 17 lane inputs into the echo steering's
-       group tracker. Their budget is measured from a gated FIFO entry's
-       clock, which the tree delivers 0.51 ns after the tracker's
-       registers, and the repair rounds size cells only (release-14).
-     - Open. The gated branches need balancing with the spine's other
-       registers, or the tracker's input logic must be made shallower.
+   * - F9 The top's lane inputs miss setup (open, see F13)
+     - Sign-off read -0.310 ns on 17 lane inputs into the echo steering's
+       group tracker (release-14). Their budget counts from the mean
+       clock arrival of the top's registers, and sign-off derates the
+       launch and capture clock paths of a port path 5% apart, which costs
+       a register near the mean about 0.4 ns of a 4.3 ns tree. The tracker's
+       registers sat 0.09 ns before the mean, and the repair rounds size
+       cells only.
+     - After the tree, a port register with under 0.25 ns of setup slack
+       and 0.8 ns or more on its own paths is clocked later through a delay
+       stage on its leaf net (``flow/scripts/useful_skew.tcl``, FLW-0722),
+       up to 0.35 ns after the mean by the tree step's estimate. In
+       release-15 the tracker's capture clocks came 0.4 to 0.5 ns later,
+       and the lane inputs still missed after the repair rounds (F13).
+   * - F10 Useful skew past the port registers' limit
+     - The tree step's placement parasitics put the lane registers up to
+       0.18 ns earlier against the mean than the routed layout's
+       extraction, so six port registers read 0.53 ns after the mean on
+       the routed top of ``705c3b3``, where sign-off allows 0.5 ns.
+     - After the third repair round, on its extraction, each stage ahead of
+       a register over 0.45 ns takes the shorter delay cell of the same
+       footprint and its nets are routed again
+       (``flow/scripts/skew_trim.tcl``, FLW-0724).
+   * - F11 Hold of the lane inputs in flat timing
+     - Flat timing measures the lane inputs from a partition register that
+       the tree clocks 0.2 ns before the top's mean at the fast corner, and
+       read hold -0.003 ns on four lane inputs into ``skid_data``
+       (release-14), which the top's own timing passed.
+     - The flow's SDC repairs the lane and result inputs for hold 0.2 ns
+       beyond their budget (``input_hold_margin``); sign-off's modes keep
+       0. In release-15 flat hold read +0.076 ns at the fast corner.
+   * - F12 An antenna fault that the repair rounds leave
+     - The first round buffered the net of partition output
+       ``part_result_data[164]``, and its new buffer's input kept a Metal3
+       ratio of 366 (limit 200) through three passes of
+       ``repair_antennas``, which found no room in rows that held only
+       ``sg13g2_fill_1`` and ``sg13g2_fill_2`` (release-15 build).
+     - After the refill, each gate pin still over a rule gets an
+       ``sg13g2_antennanp`` in place of the nearest run of fill or decap
+       near its net, and the net is routed again
+       (``flow/scripts/antenna_fix.tcl``, FLW-0726).
+   * - F13 The repair rounds undo the lane inputs' timing (open)
+     - Each timing round sizes the tracker's input logic, its
+       legalization then fails twice in the full spine and frees thousands
+       of cells (FLW-0991), and the routed result reads the lane inputs
+       about 0.5 ns short again. In release-15 the worst lane path's 14
+       cells after the input buffer took 3.64 ns (2.88 ns in release-14),
+       and sign-off read -0.681 ns.
+     - Open. The next layout needs room kept free around the tracker's
+       input logic, so that a round sizes it in place, or a shallower
+       tracker input.

@@ -57,6 +57,8 @@ abstract are marked (est).
    trial-14 rar_top     global route    -0.04 est  -0.04 est  \-        0        not run   5.0390 die   0294c2f
    release-14 rar_part  sign-off        +0.108     0          +0.075    0        0         1.0671 die   e257d8d
    release-14 rar_top   sign-off        -0.310     -3.211     +0.080    0        0         5.0390 die   e257d8d
+   release-15 rar_part  sign-off        +0.108     0          +0.075    0        0         1.0671 die   a009e9f
+   release-15 rar_top   sign-off        -0.681     -8.827     +0.078    0        0         5.0390 die   a009e9f
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

@@ -24,17 +24,17 @@ rar_top,bench_echo_from_ns,4987
 rar_top,bench_echo_rate_58_milli,1602
 rar_top,bench_echo_rate_milli,1756
 rar_top,bench_echo_to_ns,141165
-rar_top,cell_area_um2,358164
-rar_top,cell_energy_nj,2295.06
+rar_top,cell_area_um2,363471
+rar_top,cell_energy_nj,2398.23
 rar_top,core_area_um2,4.84879e+06
 rar_top,die_area_um2,5.03898e+06
-rar_top,excepted_endpoints,1214
+rar_top,excepted_endpoints,1186
 rar_top,exceptions,11
-rar_top,hold_slack_ns,0.079718
+rar_top,hold_slack_ns,0.07834
 rar_top,max_delays_ns,7.299
 rar_top,period_ns,7.299
-rar_top,power_mw,204.655
-rar_top,setup_slack_ns,-0.309882
+rar_top,power_mw,205.413
+rar_top,setup_slack_ns,-0.681428
 rar_top,synth_cells,15589
-rar_top,timed_endpoints,19287
-rar_top,wire_length_um,1.63339e+06
+rar_top,timed_endpoints,19273
+rar_top,wire_length_um,1.67054e+06

@@ -22,11 +22,12 @@ SRAM test strobes active only in bist mode, `doc/design_review.rst`
 section 4). Issue 17's further power work and its documents are deferred.
 Every mask changes, since both levels were placed and routed again.
 
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran at `e257d8d` as run
-`release-14` (`runs/release-14.rst`):
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran at `a009e9f` as run
+`release-15` (`runs/release-15.rst`). Its verdicts as written by 23:45 UTC,
+in the summary's order:
 
 ```
-make signoff from e257d8d, 2026-12-26 16:36 UTC
+make signoff from a009e9f, 2026-12-26 22:35 UTC
 handoff: PASS
 rar_part: SIGNOFF PASS rar_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record [exit 0]
 rar_top: SIGNOFF OPEN rar_top (not signed off): 28 passed; open: slack, goals; not applicable: frozen, rebuilt, faults, record [exit 0]
@@ -38,29 +39,43 @@ cell-table: PASS
 ir-map: PASS
 power-table: PASS
 rar_part --release: SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults [exit 0]
-rar_top --release: SIGNOFF FAIL rar_top (not signed off): 29 passed; failed: slack, goals; not applicable: frozen, rebuilt, faults [exit 1]
 ```
 
+The top's release bars (`rar_top --release`) were still in their DRC when
+this README was written, so their verdict is not given here; they include
+the top's slack, which is open.
+
 The partition is signed off: `signoff` passed every check of
-`signoff/rar_part.toml`, and its release bars passed too. The top is not
-signed off. Its setup at the slow corner reads -0.310 ns on 17 of 5,863
-endpoints (-3.211 ns in total), all of them lane inputs into the echo
-steering's group tracker (`echo0_data[20]` to
-`u_echo_steer/head_successor[14]`), so `signoff` gives the top `SIGNOFF
-OPEN` with that miss pending, its release bars fail, the flat timing check
-fails with it, and `make signoff` fails. The port budget of those inputs is measured from the clock pin of a
-gated FIFO entry, which the tree clocks 0.51 ns after the tracker's
-registers, and the 15 cells after the input buffer then need 0.31
-ns more than the budget leaves (`runs/release-14.rst`, section 4).
+`signoff/rar_part.toml`, and its release bars passed too. Its layout is
+release-14's, which no change since `e257d8d` touches. The top is not
+signed off. Its setup at the slow corner reads -0.681 ns on 48 of 5,860
+endpoints (-8.827 ns in total), all of them lane inputs into the echo
+steering's group tracker (`echo1_data[20]` to
+`u_echo_steer/head_successor[28]`), so `signoff` gives the top `SIGNOFF
+OPEN` with that miss pending, and with the FAIL of `check-flat-timing` the
+target cannot pass. Release-14's top (`e257d8d`) read -0.310 ns on 17 such endpoints.
+
+Since release-14 the top's flow clocks the lane registers later (useful
+skew after the tree, `flow/scripts/useful_skew.tcl`), trims those stages
+where a port register came out over the mean's limit
+(`flow/scripts/skew_trim.tcl`), repairs the lane and result inputs for hold
+0.2 ns beyond their budget, and places a diode where the repair rounds left
+an antenna fault (`flow/scripts/antenna_fix.tcl`). The skew moved the
+tracker's capture clocks about 0.4 to 0.5 ns later, and sign-off's clock
+checks, the port registers' 0.5 ns among them, pass with it. The repair rounds then undid the gain: each timing
+round's legalization failed twice in the full spine and freed thousands of
+cells, and each round's routed result read the lane inputs about 0.5 ns
+short again. The worst path's 14 cells after the input buffer take
+3.64 ns, against 2.88 ns in release-14 (`runs/release-15.rst`, section 3;
+design review F13).
 
 The miss and the open items are these:
 
-- The top's setup (`rar_top:slack`, `rar_top:goals:setup_slack_ns`,
-  `check-flat-timing` in `signoff/pending`). The clock tree balances the
-  gated FIFO branches 0.5 ns after the rest of the spine's registers, and
-  the three repair rounds size cells only. The next layout needs the gated
-  branches balanced with the tracker's registers, or the tracker's input
-  logic made shallower.
+- The top's setup (`rar_top:slack`, `rar_top:goals:setup_slack_ns` and
+  `check-flat-timing` in `signoff/pending`). The next layout needs the
+  repair rounds to size the tracker's input logic without legalizing the
+  full spine again, for example with room kept free around it, or the
+  tracker's input logic made shallower.
 - The sustained rate with all three intervals at 58 bins is 1.568 to 1.596
   echoes per cycle at `MERGE_DEPTH` 5 (`make rate-58`, eight seeds of six
   groups, commit `2f9fe40`), under the plan's 1.6 (`rate-58` in
@@ -81,7 +96,7 @@ The miss and the open items are these:
 - Not run: the stricter copy of the PDK's antenna deck on the top's GDS, and
   any transient or dynamic drop analysis.
 
-The targets table below gives release 1.2's figures from run `release-14`.
+The targets table below gives release 1.2's figures from run `release-15`.
 
 ## Release 1.1
 
@@ -207,44 +222,45 @@ make -C ../rar-1.1 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 ## Targets and measured results
 
 Each target of the specification is listed with its measurement in run
-`release-14` at commit `e257d8d`, release 1.2. Release 1.1's figures are in
+`release-15` at commit `a009e9f`, release 1.2. The partition's layout in
+that run is release-14's (`e257d8d`). Release 1.1's figures are in
 `runs/release-10.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-14; `make rate-spec` | `e257d8d`; `2f9fe40` |
-| Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-14 | `2f9fe40`; `e257d8d` |
-| Partition size | about 17,000 cells | 17,427 synthesized, 21,438 placed | release-14 | `e257d8d` |
-| Top size, own cells | about 12,000 cells | 15,589 synthesized, 20,927 placed | release-14 | `e257d8d` |
-| Block size | about 80,000 placed cells | 106,679 placed without decap and fill (four times 21,438 and 20,927); 79,794 logic cells of all levels | release-14 (cell table) | `e257d8d` |
-| Partition starting utilization | 56% | 56.17% | release-14 (own check) | `e257d8d` |
-| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-14 | `e257d8d` |
-| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-14 | `e257d8d` |
-| Channels between partitions | at most 40 um | 39.84 um | release-14 (own check) | `e257d8d` |
-| Setup, partition, slow | at least 0.05 ns | +0.108 ns | release-14 | `e257d8d` |
-| Hold, partition, fast | at least 0 | +0.075 ns | release-14 | `e257d8d` |
-| Clock-pin slew, partition | at most 150 ps | 58.1 ps | release-14 | `e257d8d` |
-| Setup, top, slow | at least 0.05 ns | missed: -0.310 ns on 17 endpoints, -3.211 ns in total | release-14 | `e257d8d` |
-| Hold, top, fast | at least 0 | +0.080 ns | release-14 | `e257d8d` |
-| Clock-pin slew, top | at most 150 ps | 129.8 ps | release-14 | `e257d8d` |
-| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,681 nJ and 2,295 nJ | release-14 | `e257d8d` |
-| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-14 | `e257d8d` |
-| Static IR, partition | 0.6% | 0.124% at 46.95 mW (peak-workload window) | release-14 | `e257d8d` |
-| Static IR, top | 1.0% | 0.49% at 204.66 mW for the block | release-14 | `e257d8d` |
-| IR at 1.25 times peak power | 2% per rail, both levels added | 0.58% (VDD), 0.77% (VSS) | release-14 (own check) | `e257d8d` |
-| Decap | at least 50% of free sites | 60.0% partition, 52.0% top | release-14 (own check) | `e257d8d` |
-| Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.11% top; largest distance of a cell to its nearest cluster 136.4 um and 132.7 um | release-14 (own check) | `e257d8d` |
-| Antenna, slew, capacitance | none over | pass at both levels | release-14 | `e257d8d` |
-| Placement | legal | pass at both levels | release-14 | `e257d8d` |
-| DRC | no error | pass at both levels, the top with all four partitions placed | release-14 | `e257d8d` |
-| LVS | no error | pass at both levels | release-14 | `e257d8d` |
-| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-14 | `e257d8d` |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-14 | `e257d8d` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-14 | `e257d8d` |
-| Flat timing across the hierarchy | no miss | missed: setup -0.140 ns at the slow corner on the lane inputs that the top misses, hold -0.003 ns at the fast corner on four lane inputs into `u_echo_steer/skid_data`, whose input delay the flat netlist measures from a partition register clocked 0.22 ns earlier | release-14 (own check) | `e257d8d` |
+| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-15; `make rate-spec` | `a009e9f`; `2f9fe40` |
+| Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-15 | `2f9fe40`; `a009e9f` |
+| Partition size | about 17,000 cells | 17,427 synthesized, 21,438 placed | release-15 | `a009e9f` |
+| Top size, own cells | about 12,000 cells | 15,589 synthesized, 21,279 placed | release-15 | `a009e9f` |
+| Block size | about 80,000 placed cells | 107,031 placed without decap and fill (four times 21,438 and 21,279); 79,794 logic cells of all levels | release-15 | `a009e9f` |
+| Partition starting utilization | 56% | 56.17% | release-15 (own check) | `a009e9f` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-15 | `a009e9f` |
+| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-15 | `a009e9f` |
+| Channels between partitions | at most 40 um | 39.84 um | release-15 (own check) | `a009e9f` |
+| Setup, partition, slow | at least 0.05 ns | +0.108 ns | release-15 | `a009e9f` |
+| Hold, partition, fast | at least 0 | +0.075 ns | release-15 | `a009e9f` |
+| Clock-pin slew, partition | at most 150 ps | 58.1 ps | release-15 | `a009e9f` |
+| Setup, top, slow | at least 0.05 ns | missed: -0.681 ns on 48 endpoints, -8.827 ns in total (release-14: -0.310 ns on 17) | release-15 | `a009e9f` |
+| Hold, top, fast | at least 0 | +0.078 ns | release-15 | `a009e9f` |
+| Clock-pin slew, top | at most 150 ps | 127.2 ps | release-15 | `a009e9f` |
+| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,681 nJ and 2,398 nJ | release-15 | `a009e9f` |
+| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-15 | `a009e9f` |
+| Static IR, partition | 0.6% | 0.124% at 46.95 mW (peak-workload window) | release-15 | `a009e9f` |
+| Static IR, top | 1.0% | 0.50% at 205.41 mW for the block | release-15 | `a009e9f` |
+| IR at 1.25 times peak power | 2% per rail, both levels added | 0.58% (VDD), 0.78% (VSS) | release-15 (own check) | `a009e9f` |
+| Decap | at least 50% of free sites | 60.0% partition, 52.4% top | release-15 (own check) | `a009e9f` |
+| Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.07% top; largest distance of a cell to its nearest cluster 136.4 um and 132.7 um | release-15 (own check) | `a009e9f` |
+| Antenna, slew, capacitance | none over | pass at both levels | release-15 | `a009e9f` |
+| Placement | legal | pass at both levels | release-15 | `a009e9f` |
+| DRC | no error | pass at both levels, the top with all four partitions placed | release-15 | `a009e9f` |
+| LVS | no error | pass at both levels | release-15 | `a009e9f` |
+| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-15 | `a009e9f` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-15 | `a009e9f` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-15 | `a009e9f` |
+| Flat timing across the hierarchy | no miss | missed: setup -0.479 ns at the slow corner (func and bist) on the lane inputs that the top misses; hold passes in every mode and corner (+0.076 ns at the fast corner) | release-15 (own check) | `a009e9f` |
 
 The four-state simulation and the scan shift simulation of every chain (5
-in the partition, 25 at the top) passed in `release-14`. The datasheet's
+in the partition, 25 at the top) passed in `release-15`. The datasheet's
 cell table by class (section 15) is still release-7's; `make cell-table`
 writes release 1.2's from the final databases.
 
@@ -320,8 +336,8 @@ make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
 `make signoff` builds both levels from the RTL to their filled GDS: the
 partition's route, three repair rounds, density fill and views written one
-corner per session, then the top on those views, its three repair rounds
-and fill. The hand-off views (`make handoff`) are made next, before
+corner per session, then the top on those views, its three repair rounds,
+the trim of its useful-skew stages, the antenna fix and fill. The hand-off views (`make handoff`) are made next, before
 sign-off's `--record` rewrites `runs/signoff.csv`, so that the manifest names
 a clean tree. `signoff` then judges `signoff/rar_part.toml` and
 `signoff/rar_top.toml`, and each level's release bars (`--release`). The
