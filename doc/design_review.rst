@@ -430,9 +430,9 @@ trial-14 and release-14 in ``runs/release-14.rst``, and release-15 in
      - Each timing round sizes the tracker's input logic, its
        legalization then fails twice in the full spine and frees thousands
        of cells (FLW-0991), and the routed result reads the lane inputs
-       about 0.5 ns short again. In release-15 the worst lane path's 14
-       cells after the input buffer took 3.64 ns (2.88 ns in release-14),
-       and sign-off read -0.681 ns.
+       about 0.5 ns short again. In release-15 the worst lane path took
+       3.64 ns from the input's pin to the register (2.88 ns in
+       release-14), and sign-off read -0.681 ns.
      - Open. The next layout needs room kept free around the tracker's
        input logic, so that a round sizes it in place, or a shallower
        tracker input.

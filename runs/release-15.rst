@@ -96,8 +96,9 @@ read before.
 
 The third round's database with its own extraction (own STA) read
 -0.68 ns on ``head_successor[28]`` from ``echo1_data[20]``, -8.64 ns in
-total. The path's 14 cells after the input buffer took 3.64 ns, against
-2.88 ns on release-14's worst path, with ``sg13g2_nand3_1`` stages at
+total. The path took 3.64 ns from the lane input's pin to the register
+(3.39 ns after the input buffer), against 2.88 ns on release-14's worst
+path, with ``sg13g2_nand3_1`` stages at
 0.37 to 0.49 ns of slew; its capture clock was 0.32 ns after the mean.
 
 Trim and antenna fix::

@@ -65,8 +65,8 @@ tracker's capture clocks about 0.4 to 0.5 ns later, and sign-off's clock
 checks, the port registers' 0.5 ns among them, pass with it. The repair rounds then undid the gain: each timing
 round's legalization failed twice in the full spine and freed thousands of
 cells, and each round's routed result read the lane inputs about 0.5 ns
-short again. The worst path's 14 cells after the input buffer take
-3.64 ns, against 2.88 ns in release-14 (`runs/release-15.rst`, section 3;
+short again. On the worst path, from the lane input's pin to the register,
+sign-off reads 3.64 ns, against 2.88 ns in release-14 (`runs/release-15.rst`, section 3;
 design review F13).
 
 The miss and the open items are these:
