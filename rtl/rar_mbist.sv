@@ -158,9 +158,8 @@ module rar_mbist (
         end
       endcase
 
-      // A start while busy is refused too
+      // A start while busy is refused and leaves the run's result alone
       if (bist_start && state != READY) begin
-        bist_done    <= 1'b0;
         bist_refused <= 1'b1;
       end
     end
@@ -192,7 +191,7 @@ module rar_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_start) begin
+    end else if (bist_start && state == READY) begin
       bist_fail <= 1'b0;
     end else if (mismatch) begin
       bist_fail <= 1'b1;
