@@ -72,7 +72,6 @@ module rar_echo_steer (
   logic [1:0][2:0]  head_position;
   logic [1:0][2:0]  head_position_next;
   logic [1:0][1:0]  head_kind;
-  logic [1:0][14:0] head_successor;
   logic [1:0][2:0]  skid_position;
   logic [1:0][2:0]  skid_position_next;
   logic [1:0][2:0]  pin_position;
@@ -83,7 +82,6 @@ module rar_echo_steer (
   logic [1:0]       skid_valid;
   logic [1:0]       skid_valid_next;
   logic [1:0][31:0] skid_data;
-  logic [1:0][14:0] skid_successor;
   logic [3:0]       part_seen;
   logic             parts_started;
 
@@ -108,6 +106,7 @@ module rar_echo_steer (
   logic [1:0]       is_frame_end;
   logic [1:0]       grouped;
   logic [1:0][14:0] group;
+  logic [1:0][14:0] group_successor;
   logic [1:0][1:0]  target;
   logic [1:0][7:0]  frame_number;
   logic [1:0][29:0] lane_word;
@@ -203,18 +202,15 @@ module rar_echo_steer (
       skid_position[lane] <= skid_position_next[lane];
 
       if (head_free[lane] && skid_valid[lane]) begin
-        head_data[lane]      <= skid_data[lane];
-        head_kind[lane]      <= kind(skid_data[lane][13:11]);
-        head_successor[lane] <= skid_successor[lane];
+        head_data[lane] <= skid_data[lane];
+        head_kind[lane] <= kind(skid_data[lane][13:11]);
       end else if (head_free[lane] && accept[lane]) begin
-        head_data[lane]      <= pin_data[lane];
-        head_kind[lane]      <= kind(pin_data[lane][13:11]);
-        head_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
+        head_data[lane] <= pin_data[lane];
+        head_kind[lane] <= kind(pin_data[lane][13:11]);
       end
 
       if (!head_free[lane] && accept[lane]) begin
-        skid_data[lane]      <= pin_data[lane];
-        skid_successor[lane] <= {1'b0, pin_data[lane][31:18]} + 15'd1;
+        skid_data[lane] <= pin_data[lane];
       end
     end
   end
@@ -306,9 +302,13 @@ module rar_echo_steer (
   end
 
   // Lower group of the lanes that are not done
-  assign pick_lane0      = done[1] | (!done[0] & !less(group[1], group[0]));
-  assign lower           = pick_lane0 ? group[0] : group[1];
-  assign lower_successor = pick_lane0 ? head_successor[0] : head_successor[1];
+  // Each head's successor is formed beside the compare, so that the lane
+  // inputs reach only the head and skid registers and their positions.
+  assign group_successor[0] = group[0] + 15'd1;
+  assign group_successor[1] = group[1] + 15'd1;
+  assign pick_lane0         = done[1] | (!done[0] & !less(group[1], group[0]));
+  assign lower              = pick_lane0 ? group[0] : group[1];
+  assign lower_successor    = pick_lane0 ? group_successor[0] : group_successor[1];
 
   // Frame numbers. A distance of 1 to 127 puts lane 0 behind, and one of
   // 128 to 255 puts lane 1 behind.
@@ -423,8 +423,6 @@ module rar_echo_steer (
       assert (!echo_write[1] || (group[1] == base && open_base) || (group[1] == successor && open_successor));
       assert (!(marker_write && echo_write != 2'b00));
       assert (!advance_due || lower > base);
-      assert (!head_valid[0] || head_successor[0] == group[0] + 15'd1);
-      assert (!head_valid[1] || head_successor[1] == group[1] + 15'd1);
       assert (lane_cycle == (tracking & !check_due & !marker_due & !advance_due));
       assert (!head_valid[0] || head_kind[0] == kind(head_data[0][13:11]));
       assert (!head_valid[1] || head_kind[1] == kind(head_data[1][13:11]));
