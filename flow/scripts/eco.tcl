@@ -269,15 +269,18 @@ foreach inst [$block getInsts] {
   }
 }
 # Where logic alone fills the rows, the new cells find no room with their
-# neighbours locked. The cells within 20 um of each new or resized cell are
-# then freed and the decap there is cleared, and after that the cells within
-# 60 um are freed. The legalizer moves only cells that overlap, so the room
-# comes from the cleared decap, which the refill below restores. Freeing
-# every cell at the top moved the echo path's registers and cost 0.6 ns of
-# setup. Without the cleared decap, three resized buffers of the top's echo
-# path found no room, and the next attempt moved a cell 168 um (trial
-# top-eco9, where sign-off read -0.047 ns on a path that the sizing round
-# had met by 0.48 ns).
+# neighbours locked. The decap within 20 um of each new or resized cell is
+# then cleared, with every other cell still locked, and only if that fails
+# too are the cells within 20 um and then 60 um freed. The legalizer moves
+# only cells that overlap, so the room comes from the cleared decap, which
+# the refill below restores. In run release-15 the freeing came first, and
+# the top's timing rounds moved the echo steering's lane logic by up to
+# 40 um (0.5 ns lost on its paths in each round). Freeing every cell at the
+# top moved the echo path's registers and cost 0.6 ns of setup. Without the
+# cleared decap, three resized buffers of the top's echo path found no
+# room, and the next attempt moved a cell 168 um (trial top-eco9, where
+# sign-off read -0.047 ns on a path that the sizing round had met by
+# 0.48 ns).
 # A failed legalization leaves the cells that it placed where it put them,
 # up to its search bound of 500 sites away, so every cell goes back to its
 # place before the next attempt. In trial top-eco7 a resized buffer of the
@@ -318,7 +321,7 @@ proc far_moves {block start limit} {
   return $far
 }
 set move_limit [ord::microns_to_dbu $::env(ECO_MAX_MOVE)]
-foreach {reach_um clear_um} {20.0 20.0 60.0 20.0} {
+foreach {reach_um clear_um} {0.0 20.0 20.0 20.0 60.0 20.0} {
   if {![catch {detailed_placement}]} {
     set far [far_moves $block $start $move_limit]
     if {$far == 0} {
@@ -344,7 +347,7 @@ foreach {reach_um clear_um} {20.0 20.0 60.0 20.0} {
         incr cleared
         break
       }
-      if {[dict exists $locked [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
+      if {$reach > 0 && [dict exists $locked [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" && [$box xMax] > $x0 - $reach && [$box xMin] < $x1 + $reach \
             && [$box yMax] > $y0 - $reach && [$box yMin] < $y1 + $reach} {
         $inst setPlacementStatus PLACED
         incr freed
