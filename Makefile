@@ -10,7 +10,7 @@ NUM_CORES ?= 6
 SIGNOFF   ?= signoff
 LEVELS     = rar_part rar_top
 
-.PHONY: all ci check-verdict-bad verdict-judge cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
+.PHONY: all ci check-bist check-bist-bad check-verdict-bad verdict-judge cases cases-check model-test bench early place-ci check-floorplan top-synth mutants signoff handoff handoff-bad views ir-map clean
 all: ci
 
 # ----------------------------------------------------------------------------
@@ -25,6 +25,41 @@ cases-check:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------------
+# BIST controller unit testbench
+# ----------------------------------------------------------------------------
+
+BIST_CHECK = build/check-bist
+BIST_BAD   = build/check-bist-bad
+
+# bist_unit WORK RTL: compile and run, leaving the exit status and the log in WORK
+define bist_unit
+mkdir -p $(1)
+iverilog -g2012 -o $(1)/sim.vvp -s rar_mbist_tb tb/rar_mbist_tb.sv $(2) > $(1)/compile.log 2>&1 \
+  || { cat $(1)/compile.log; exit 1; }
+vvp -N $(1)/sim.vvp > $(1)/sim.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/sim.log
+endef
+
+check-bist:
+	rm -rf $(BIST_CHECK)
+	$(call bist_unit,$(BIST_CHECK),rtl/rar_mbist.sv)
+	test "$$(cat $(BIST_CHECK)/status)" = 0
+	tail -1 $(BIST_CHECK)/sim.log | grep -q '^MBIST PASS'
+
+# The bad case is the controller in which a start refused during a run
+# clears that run's bist_done and bist_fail.
+check-bist-bad:
+	rm -rf $(BIST_BAD)
+	mkdir -p $(BIST_BAD)/rtl
+	cp rtl/rar_mbist.sv $(BIST_BAD)/rtl/rar_mbist.sv
+	patch -s -p1 -d $(BIST_BAD) < tests/cases/mbist_refused_clear.patch
+	$(call bist_unit,$(BIST_BAD),$(BIST_BAD)/rtl/rar_mbist.sv)
+	test "$$(cat $(BIST_BAD)/status)" != 0
+	tail -1 $(BIST_BAD)/sim.log | grep -q '^MBIST FAIL: [0-9]* errors'
+	grep -q '^ERROR .*refused start in the March, at the end of the run: .* fail 0 .*expected .* fail 1' $(BIST_BAD)/sim.log
+	grep -q '^ERROR .*start at edge 2825 of the run, at the end of the run: .* done 0 .*expected .* done 1' $(BIST_BAD)/sim.log
+	@echo "check-bist-bad: the unit testbench failed the cleared bist_fail and bist_done, as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off groups that need only the sources
@@ -199,7 +234,7 @@ ir-map:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check model-test check-verdict-bad check-four-state check-four-state-bad check-gating check-gating-bad bench mutants place-ci check-floorplan early
+ci: cases-check model-test check-verdict-bad check-four-state check-four-state-bad check-gating check-gating-bad check-bist check-bist-bad bench mutants place-ci check-floorplan early
 
 include scripts/checks.mk
 

@@ -263,10 +263,13 @@ as follows:
 5. The SRAMs pass when ``bist_done`` is high and ``bist_fail`` (bit 3) is low.
 
 The extra wait in step 4 is needed because bits 0 to 4 of ``STATUS`` lag the
-core by up to three ``ring_clk`` cycles. A refused start changes nothing in
-the partition but its BIST flags and the settings that it carries, as in
-step 3, and it can be repeated once the partition is idle. After a run the
-banks are cleared and the echo lanes resume without any other action.
+core by up to three ``ring_clk`` cycles. A start refused because of traffic
+changes nothing in the partition but its BIST flags and the settings that it
+carries, as in step 3, and it can be repeated once the partition is idle. A
+start refused while a BIST runs also loads its settings and sets
+``bist_refused``, and the run goes on. That run's ``bist_done`` and
+``bist_fail`` then report the whole run in step 5. After a run the banks are
+cleared and the echo lanes resume without any other action.
 
 8. Power
 --------

@@ -446,8 +446,9 @@ on its own, so a read near a change can show old and new bits together, for
 example ``idle`` with ``bist_busy`` just after a start. Bit 6 is taken from the
 same synchronized count that a read of ``RANGE_DROPS`` returns, so it lags as
 that read does, and ``rst_n`` clears it with the counter. ``bist_done``,
-``bist_fail`` and ``bist_refused`` are cleared by the next start command and by
-``rst_n``.
+``bist_fail`` and ``bist_refused`` are cleared by ``rst_n`` and by the next
+start command, except that a start refused while a BIST runs leaves that run's
+``bist_done`` and ``bist_fail``.
 
 7.3 Top registers
 ~~~~~~~~~~~~~~~~~
@@ -520,11 +521,19 @@ low until it ends.
 A start command (``CONTROL`` bit 0) reaches the core through the settings
 transfer. If the partition is idle, memory BIST runs March C- on all four
 SRAMs at once through their BIST ports, with all-zero and all-one words,
-and ends with the clear sweep. ``echo_ready`` is low while it runs. If the
-partition is not idle, the start is refused. ``bist_refused`` is then set,
-``bist_done`` and ``bist_fail`` are cleared as by every start (section 7.2),
-and the settings that the start carries are loaded as in any transfer
-(section 7.4). Nothing else changes. The result is read in ``STATUS``.
+and ends with the clear sweep. ``echo_ready`` is low while it runs. The run,
+clear sweep included, lasts for the 2,825 rising edges of ``clk`` that follow
+the one at which its start reaches the core. ``bist_busy`` is high for that
+time.
+
+If the partition is not idle, the start is refused and ``bist_refused`` is
+set. A start that reaches the core at any edge of a run, its last edge
+included, is refused in this way. The run goes on, and its ``bist_done`` and
+``bist_fail`` report the whole run. A start refused outside a run, while
+traffic keeps the partition from being idle, also clears ``bist_done`` and
+``bist_fail`` (section 7.2). In both cases the settings that the start carries
+are loaded as in any transfer (section 7.4), and nothing else changes. The
+result is read in ``STATUS``.
 
 9. Where requests meet
 ----------------------
@@ -547,8 +556,7 @@ below.
                                           group
    echo of a closed group                 dropped and counted in ``LATE_DROPS``
    BIST start against traffic             refused unless the partition is idle, and nothing is lost
-   BIST start against a running BIST      refused, but ``bist_done`` and ``bist_fail`` are cleared, so a
-                                          mismatch found before the start is not reported
+   BIST start against a running BIST      refused, and the run goes on with its result kept
    ring reset against a transfer          the transfer completes or is abandoned whole, so the core
                                           never loads a mixture
    core reset against a transfer          the core loads the holding register when it leaves reset

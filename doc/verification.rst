@@ -240,7 +240,8 @@ only through its ports. ``tb/rar_tb_ports.sv`` contains the protocol
 assertions on those ports. Verilator builds both with ``--binary --timing``,
 and every run starts from the project root with ``+test=NAME``. ``+period_ns``
 sets the ``clk`` period (7.299 ns at sign-off), and ``ring_clk`` runs at 40
-ns. The parts of the testbench are listed below.
+ns, with single stretched low phases in the ``bist`` run (section 2.4). The
+parts of the testbench are listed below.
 
 .. table:: Parts of the testbench
 
@@ -341,8 +342,9 @@ The first two runs and the directed runs take both lanes in every cycle with
                                                 alone, and the traffic after it is correct. A start with a group
                                                 open in every partition, with ``STATUS`` not idle before it and
                                                 ``bist_refused`` alone after it, never busy, and the results
-                                                unchanged. A second BIST clears ``bist_refused``, and ``rst_n``
-                                                clears ``bist_done``.
+                                                unchanged. A second BIST clears ``bist_refused``. Four trials
+                                                then send starts against running BISTs (section 2.4), and
+                                                ``rst_n`` clears ``bist_done`` at the end.
    ``resets``         ``short``,                the steps of table "Reset steps"
                       ``short_default``
    ``ring_transfer``  ``short``,                ``ring_rst_n`` or ``rst_n`` cutting a settings transfer in 106
@@ -401,8 +403,8 @@ the cycle after its release and hold them until they are taken. The
    ``ring_clk`` cycles after ``rst_n``        ``short_default``
    ========================================== ======================================================================
 
-2.4 Settings transfer trials
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+2.4 Transfer and start trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In every trial of ``ring_transfer`` the core and the ring registers first
 hold the settings of ``short``. One write of ``FLOOR`` to each partition then
@@ -439,6 +441,34 @@ Six further trials send a start command and let ``rst_n`` fall in the last
 partitions must end with the same ``STATUS``, one of 0x01, 0x11 or 0x05, and
 both 0x01 and 0x11 must appear across the trials, so that a start carried
 across the core reset is seen both taken and refused.
+
+In each of the four trials of the ``bist`` run every partition runs one BIST,
+started by its own write to ``CONTROL``, partition 3 first and about 24
+``ring_clk`` cycles apart. A second start to every partition follows 300 to
+1,500 ``clk`` cycles after the last first start, in the March, and
+``STATUS`` must then read 0x12 (``bist_busy``, ``bist_refused``). A third
+start then reaches each partition's core in the last cycle of its run (the
+2,825th edge after its start, section 8 of the interface specification,
+Memory and BIST) or one to three cycles before it. The four partitions take
+these four places in turn, so each partition takes the last cycle once. At
+the end every ``STATUS`` must read 0x15 (``idle``, ``bist_done``,
+``bist_refused``), and a ``bist_done`` once read must not be lost.
+
+A start reaches the core a fixed number of ``clk`` edges after the
+``ring_clk`` edge that drives its header, but a whole number of ``ring_clk``
+cycles after the first start reaches only some of the run's last cycles. The
+testbench therefore stretches the low phase of ``ring_clk`` before each
+write of these trials, so that the third write to a partition is driven
+exactly 2,822 to 2,825 ``clk`` periods after its first. The first writes
+start at 16 different phases of ``clk`` over the trials. A build of the
+testbench with a trace of the start input of every ``rar_mbist`` showed each
+third start taken in its planned cycle. A controller whose refused start
+clears ``bist_done`` fails the first trial, where partition 0 reads 0x11.
+
+The trials add about 0.4 s to the run (0.72 s against 0.32 s for
+``rar_part``, ``signoff run ... --only lock,design,bench`` on the RTL of
+``af91e78``). All twelve runs then take 12.8 s for ``rar_part`` and 14.7 s
+for ``rar_top``.
 
 2.5 Design review coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,10 +619,10 @@ ones. There ``counter_flags`` fails at the end of ``flag_slip``, where
 2.8 Release 1.2
 ~~~~~~~~~~~~~~~
 
-The bench, its 60 case files and the twelve runs are those of release 1.1
-and are locked. On the RTL of release 1.2 (``440dda1``) every run passes at
-both levels with the rates of release 1.1, 1,756 and 1,602 echoes per 1,000
-cycles. The figures below come from ``signoff run ... --only
+The 60 case files and the twelve runs are those of release 1.1, and the
+case files are locked. On the RTL of release 1.2 (``440dda1``) every run
+passes at both levels with the rates of release 1.1, 1,756 and 1,602 echoes
+per 1,000 cycles. The figures below come from ``signoff run ... --only
 lock,design,bench,coverage`` and ``--only mutants`` at each level on that RTL.
 
 .. table:: Testbench results of release 1.2
@@ -618,8 +648,9 @@ that no case uses (case P3 of the plan's review). ``make check-gating`` in
 CI therefore proves each unit changed since release 1.1 against release 1.1's
 RTL, whose files are committed under ``tests/gating/release-1.1``. The proofs
 are PDR proofs by SymbiYosys, from reset and cycle by cycle. ``rar_readout``
-changed in function after release 1.1 (group order, issue 23), so it has no
-proof. The check fails when any other unit has changed.
+(group order after a close meets a waiting half) and ``rar_mbist`` (a start
+refused while a BIST runs keeps its result) changed in function after release
+1.1, so they have no proof. The check fails when any other unit has changed.
 
 .. table:: Proofs of the units changed since release 1.1
 
@@ -644,3 +675,39 @@ PDR with free start values did not finish in 600 s, and ``scan_mode`` is low.
 A gate whose test enable is tied low in place of ``scan_mode`` therefore
 passes the proof, and the scan shift simulation of every chain covers it.
 The units' own assertions are left out of the proofs.
+
+3. Unit testbench of the BIST controller
+----------------------------------------
+
+No SRAM fault can be made at the ports, so ``tb/rar_mbist_tb.sv`` tests
+``rar_mbist`` alone. It drives ``bist_start`` and ``functional_idle`` and
+answers every read of the March with the banks' compare flags four cycles
+after its command, from a model of the words that the controller wrote. One
+read can be made to return a word that is neither all zeros nor all ones.
+The testbench runs the steps below in order, each from the end of the one
+before.
+
+.. table:: Steps of the BIST unit testbench
+
+   =========================================== ==================================================================
+   Step                                        Check
+   =========================================== ==================================================================
+   reset and the clear sweep                   ``idle`` rises within 300 cycles, with every flag low
+   a run without a fault                       ``bist_busy`` high for 2,825 cycles, then ``bist_done`` alone
+   a mismatch on the tenth read, then a start  ``bist_fail`` set after the mismatch and kept by the refused
+   1,233 cycles into the run                   start, the run as long, and ``bist_done``, ``bist_fail`` and
+                                               ``bist_refused`` at its end
+   a start with ``functional_idle`` low        refused outside a run, the run's ``bist_done`` and ``bist_fail``
+                                               cleared, ``bist_refused`` set, and no run
+   starts at edges 2,823, 2,824 and 2,825 of   each refused, the run as long, ``bist_done`` and ``bist_refused``
+   a run, one run each                         at its end, and no run after it
+   a start at edge 2,826 of a run              taken, the flags cleared, and a second run of 2,825 cycles
+   =========================================== ==================================================================
+
+``make check-bist`` runs it under Icarus Verilog and passes only on a last
+line ``MBIST PASS`` with exit status 0. ``make check-bist-bad`` runs it on a
+copy of the controller patched by ``tests/cases/mbist_refused_clear.patch``,
+in which a start refused during a run clears ``bist_done`` and ``bist_fail``.
+There the testbench must end with ``MBIST FAIL`` and a non-zero status, with
+``bist_fail`` lost after the start at cycle 1,233 and ``bist_done`` lost
+after the start at edge 2,825. Both targets run in CI.

@@ -363,9 +363,9 @@ GATING_COPIES   = tests/gating/release-1.1
 GATING_UNITS    = $(sort $(basename $(notdir $(wildcard $(GATING_COPIES)/*.sv))))
 
 # Units changed since release 1.1 in function, and so not proved equal to
-# it. rar_readout keeps group order after a close meets a waiting half
-# (issue 23), which the bench's group_order case tests.
-GATING_FUNCTIONAL = rar_readout
+# it. rar_mbist keeps a running BIST's result through a refused start, and
+# rar_readout keeps group order after a close meets a waiting half.
+GATING_FUNCTIONAL = rar_mbist rar_readout
 GATING_LIBERTY  = $(call stdcell_lib,typ_1p20V_25C) $(call sram_lib,typ_1p20V_25C)
 GATING_OLD_RTL  = $(foreach file,$(CHECK_RTL),$(or $(wildcard $(CURDIR)/$(GATING_COPIES)/$(notdir $(file))),$(file)))
 GATING_WORK    ?= $(GATING)

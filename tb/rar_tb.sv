@@ -16,6 +16,9 @@ module rar_tb;
   localparam int  FIRST_TAKEN     = 3;
   localparam int  RATE_FLOOR      = 1600;
   localparam int  TRANSFER_TRIALS = 24;
+  localparam int  BIST_CYCLES     = 2825;
+  localparam int  BIST_TRIALS     = 4;
+  localparam int  BIST_SPACING    = 24;
   localparam int  WATCHDOG_CYCLES = 400000;
   localparam real RING_PERIOD     = 40.0;
 
@@ -61,13 +64,17 @@ module rar_tb;
     end
   end
 
+  // ring_stretch lengthens the next low phase of ring_clk once
+  real ring_stretch = 0.0;
+
   initial begin
     #5;
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(RING_PERIOD / 2.0 + ring_stretch);
+      ring_stretch = 0.0;
     end
   end
 
@@ -545,6 +552,22 @@ module rar_tb;
     end
   endtask
 
+  // Batch driven from the rising edge of ring_clk at time when, which the
+  // low phase before it is stretched to meet
+  task automatic ring_send_at(input realtime when, input string where);
+    @(posedge ring_clk);
+    while (when - $realtime >= 2.0 * RING_PERIOD) begin
+      @(posedge ring_clk);
+    end
+    if (when - $realtime < RING_PERIOD) begin
+      fail($sformatf("%s: the ring edge at %0.3f ns has passed", where, when));
+      stop_on_errors(where);
+    end
+    ring_stretch = when - $realtime - RING_PERIOD;
+    @(negedge ring_clk);
+    ring_flush();
+  endtask
+
   task automatic ring_read(input int hop, input int register, output logic [7:0] value);
     ring_add(1'b0, hop, register, 8'd0);
     ring_flush();
@@ -977,6 +1000,86 @@ module rar_tb;
     ready_percent = 100;
   endtask
 
+  // Each partition runs one BIST, started alone at its own phase of clk, and
+  // is sent a second start in the March and a third that reaches the core in
+  // the last cycle of the run or up to three cycles before it. The third write
+  // is driven a whole number of clk periods after the first, so it reaches
+  // the core exactly that many cycles later. A stretched low phase of ring_clk
+  // places it, because whole ring_clk cycles after the first start reach only
+  // some of the run's last cycles.
+  task automatic running_bist_trial(input int trial);
+    realtime    first [1:4];
+    int         early [1:4];
+    logic [3:0] done_seen = 4'd0;
+    logic       finished  = 1'b0;
+    realtime    base;
+    string      where;
+
+    // First starts, partition 3 first
+    base = $realtime + 4 * RING_PERIOD;
+    for (int hop = 4; hop >= 1; hop--) begin
+      first[hop] = base + (4 - hop) * BIST_SPACING * RING_PERIOD + (4 * trial + 4 - hop) * clk_period / 16.0;
+      early[hop] = (hop - 1 + trial) % 4;
+      ring_add(1'b1, hop, REG_CONTROL, 8'h01);
+      ring_send_at(first[hop], $sformatf("BIST trial %0d, start at hop %0d", trial, hop));
+    end
+
+    // Second start, in the March of every run
+    while ($realtime < first[1] + (300 + 400 * trial) * clk_period) begin
+      @(posedge ring_clk);
+    end
+    for (int hop = 4; hop >= 1; hop--) begin
+      ring_add(1'b1, hop, REG_CONTROL, 8'h01);
+    end
+    ring_flush();
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      read_status();
+      if (!status[1][5] && !status[2][5] && !status[3][5] && !status[4][5]) begin
+        break;
+      end
+    end
+    repeat (4) @(posedge ring_clk);
+    read_status();
+    for (int hop = 1; hop <= 4; hop++) begin
+      if (status[hop] != status_expected(hop, 8'h12)) begin
+        fail($sformatf("BIST trial %0d, start in the March: STATUS of hop %0d reads %h, expected busy and refused", trial, hop,
+                       status[hop]));
+      end
+    end
+    stop_on_errors("a start in the March");
+
+    // Third start, in the last cycles of the run
+    for (int hop = 4; hop >= 1; hop--) begin
+      where = $sformatf("BIST trial %0d, start at hop %0d %0d cycles before the end", trial, hop, early[hop]);
+      ring_add(1'b1, hop, REG_CONTROL, 8'h01);
+      ring_send_at(first[hop] + (BIST_CYCLES - early[hop]) * clk_period, where);
+    end
+
+    // End of the runs, with bist_done never lost once seen
+    for (int attempt = 0; attempt < 100 && !finished; attempt++) begin
+      read_status();
+      finished = 1'b1;
+      for (int hop = 1; hop <= 4; hop++) begin
+        if (done_seen[hop - 1] && !status[hop][2]) begin
+          fail($sformatf("BIST trial %0d: STATUS of hop %0d reads %h, bist_done lost", trial, hop, status[hop]));
+        end
+        done_seen[hop - 1] |= status[hop][2];
+        finished &= !status[hop][1] && !status[hop][5];
+      end
+    end
+    repeat (4) @(posedge ring_clk);
+    read_status();
+    for (int hop = 1; hop <= 4; hop++) begin
+      if (status[hop] != status_expected(hop, 8'h15)) begin
+        fail($sformatf("BIST trial %0d, start %0d cycles before the end: STATUS of hop %0d reads %h, expected idle, done and refused",
+                       trial, early[hop], hop, status[hop]));
+      end
+    end
+    stop_on_errors("starts against a running BIST");
+    $display("BIST trial %0d: third starts %0d, %0d, %0d and %0d cycles before the end at hops 1 to 4, STATUS %h %h %h %h",
+             trial, early[1], early[2], early[3], early[4], status[1], status[2], status[3], status[4]);
+  endtask
+
   // Memory BIST
   task automatic run_bist();
     logic [3:0] busy_seen;
@@ -1071,6 +1174,11 @@ module rar_tb;
         release_lanes();
         finish_case("traffic around a refused BIST", TRACKER_IDLE, 30000);
       end
+    end
+
+    // Starts against running BISTs
+    for (int trial = 0; trial < BIST_TRIALS; trial++) begin
+      running_bist_trial(trial);
     end
 
     // rst_n clears the BIST flags
