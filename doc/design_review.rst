@@ -319,10 +319,11 @@ partition.
    ================================================ ===== ============= ==========================
 
 The builds of release 1.2 found the faults below in the flow. F9 and F13
-are open; the others were fixed before the next build. Runs release-11 and release-12 are recorded
-in ``runs/release-11.rst``, release-13 and trial-13 in ``runs/release-13.rst``,
-trial-14 and release-14 in ``runs/release-14.rst``, and release-15 in
-``runs/release-15.rst``.
+are open; the others were fixed before the next build. Runs release-11
+and release-12 are recorded in ``runs/release-11.rst``, release-13 and
+trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
+``runs/release-14.rst``, release-15 in ``runs/release-15.rst`` and
+release-16 in ``runs/release-16.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -427,12 +428,19 @@ trial-14 and release-14 in ``runs/release-14.rst``, and release-15 in
        near its net, and the net is routed again
        (``flow/scripts/antenna_fix.tcl``, FLW-0726).
    * - F13 The repair rounds undo the lane inputs' timing (open)
-     - Each timing round sizes the tracker's input logic, its
-       legalization then fails twice in the full spine and frees thousands
-       of cells (FLW-0991), and the routed result reads the lane inputs
-       about 0.5 ns short again. In release-15 the worst lane path took
-       3.64 ns from the input's pin to the register (2.88 ns in
-       release-14), and sign-off read -0.681 ns.
-     - Open. The next layout needs room kept free around the tracker's
-       input logic, so that a round sizes it in place, or a shallower
-       tracker input.
+     - The tracker's successor increment ran from the lane inputs, and its
+       carry chain took 3.39 ns after the input buffer. Each timing round
+       sized that logic, and when its legalization failed it freed every
+       cell within 20 um and then 60 um of all the round's changed cells,
+       so the path's cells moved by up to 38 um. Sign-off read -0.681 ns
+       (release-15). In release-16 the second round's legalization failed
+       on 4 resized hold cells, freed 14,314 cells for them, moved cells up
+       to 314 um in its last, unchecked attempt, and the incremental global
+       route stopped on congestion (GRT-0232).
+     - The successor is formed from the head register (``7b76fb7``): in
+       release-16 the lane inputs read -0.10 ns on the routed base and
+       -0.19 ns after the first round (own STA). A failed legalization now
+       clears decap before it frees any cell (``af91e78``), which brought
+       the second round's failures from 124 cells to 4. Open: a round must
+       place or undo each failing cell on its own and free only the
+       neighbours of the cells that failed.

@@ -59,6 +59,8 @@ abstract are marked (est).
    release-14 rar_top   sign-off        -0.310     -3.211     +0.080    0        0         5.0390 die   e257d8d
    release-15 rar_part  sign-off        +0.108     0          +0.075    0        0         1.0671 die   a009e9f
    release-15 rar_top   sign-off        -0.681     -8.827     +0.078    0        0         5.0390 die   a009e9f
+   release-16 rar_part  sign-off        +0.190     0          +0.059    0        0         1.0671 die   af91e78
+   release-16 rar_top   ECO failed      \-         \-         \-        \-       not run   5.0390 die   af91e78
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

@@ -8,74 +8,53 @@ agree are reported as up to two targets per pixel. It is built in IHP SG13G2
 at 137 MHz as one partition, `rar_part` (four 256x64 SRAMs), hardened once and
 placed four times under the top, `rar_top`.
 
-![rar_top with its four partitions](runs/rar_top.png)
+![rar_top with its four partitions, run release-15](runs/rar_top.png)
 
 ## Release 1.2 (not signed off)
 
-Release 1.2 is a new layout of both levels from the RTL frozen at `db4409f`.
-That RTL mends the order of a partition's results (issue 23): a partition
-kept group order only while each group closed after the readout of the one
-before it had started, and now keeps it in every case
-(`doc/interface.rst`, section 6). It also holds the power changes of
-`440dda1` (clock gates on the top's FIFO entries and staging registers, and
-SRAM test strobes active only in bist mode, `doc/design_review.rst`
-section 4). Issue 17's further power work and its documents are deferred.
-Every mask changes, since both levels were placed and routed again.
+Release 1.2 is a new layout of both levels from the RTL frozen at
+`7b76fb7`, of which only the partition's is made so far. Beside release
+1.1 the RTL holds these changes:
 
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ran at `a009e9f` as run
-`release-15` (`runs/release-15.rst`). Its verdicts as written by 23:45 UTC,
-in the summary's order:
+- Power (`440dda1`): each FIFO entry at the top and each FIFO's staging
+  registers have their own clock gate, and the SRAMs' test-port strobes are
+  active only in bist mode (`doc/design_review.rst`, section 4).
+- Result order (`db4409f`): a partition's results leave in group order in
+  every case, also when a group closes while the half before it still
+  waits for its readout (`doc/interface.rst`, section 6).
+- BIST (`8e80072`): a start refused while a BIST runs leaves that run's
+  `bist_done` and `bist_fail` (`doc/interface.rst`, sections 7.2, 8 and 9).
+- Echo steering (`7b76fb7`): the group tracker forms the successor of each
+  head group from the head register, so the lane inputs reach only the
+  head and skid registers. Behaviour at the ports is unchanged cycle for
+  cycle.
+
+Release 1.2 is not signed off, and `make signoff` has not been run on this
+RTL. The partition was laid out again on it in run `release-16`
+(`runs/release-16.rst`, built at `af91e78`) and judged on that layout by
+`signoff run signoff/rar_part.toml` and by its release bars. The last line
+of each run, with its exit status:
 
 ```
-make signoff from a009e9f, 2026-12-26 22:35 UTC
-handoff: PASS
-rar_part: SIGNOFF PASS rar_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record [exit 0]
-rar_top: SIGNOFF OPEN rar_top (not signed off): 28 passed; open: slack, goals; not applicable: frozen, rebuilt, faults, record [exit 0]
-check-four-state: PASS
-check-scan: PASS
-check-flat-timing: FAIL
-check-targets: PASS
-cell-table: PASS
-ir-map: PASS
-power-table: PASS
+rar_part: SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults [exit 0]
 rar_part --release: SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults [exit 0]
 ```
 
-The top's release bars (`rar_top --release`) were still in their DRC when
-this README was written, so their verdict is not given here; they include
-the top's slack, which is open.
+The top has no layout of this RTL. In `release-16` its second repair round
+failed: legalization freed 14,314 cells for 4 resized hold cells, moved
+cells up to 314 um, and the incremental global route stopped on
+congestion (GRT-0232, design review F13). The top's figures in the table
+below are those of run `release-15` at `a009e9f`, whose RTL still had the
+successor registers and the former BIST flags. That top missed setup by
+0.681 ns on the lane inputs into the successor registers, which `7b76fb7`
+removes.
 
-The partition is signed off: `signoff` passed every check of
-`signoff/rar_part.toml`, and its release bars passed too. Its layout is
-release-14's, which no change since `e257d8d` touches. The top is not
-signed off. Its setup at the slow corner reads -0.681 ns on 48 of 5,860
-endpoints (-8.827 ns in total), all of them lane inputs into the echo
-steering's group tracker (`echo1_data[20]` to
-`u_echo_steer/head_successor[28]`), so `signoff` gives the top `SIGNOFF
-OPEN` with that miss pending, and with the FAIL of `check-flat-timing` the
-target cannot pass. Release-14's top (`e257d8d`) read -0.310 ns on 17 such endpoints.
+The misses and open items are these:
 
-Since release-14 the top's flow clocks the lane registers later (useful
-skew after the tree, `flow/scripts/useful_skew.tcl`), trims those stages
-where a port register came out over the mean's limit
-(`flow/scripts/skew_trim.tcl`), repairs the lane and result inputs for hold
-0.2 ns beyond their budget, and places a diode where the repair rounds left
-an antenna fault (`flow/scripts/antenna_fix.tcl`). The skew moved the
-tracker's capture clocks about 0.4 to 0.5 ns later, and sign-off's clock
-checks, the port registers' 0.5 ns among them, pass with it. The repair rounds then undid the gain: each timing
-round's legalization failed twice in the full spine and freed thousands of
-cells, and each round's routed result read the lane inputs about 0.5 ns
-short again. On the worst path, from the lane input's pin to the register,
-sign-off reads 3.64 ns, against 2.88 ns in release-14 (`runs/release-15.rst`, section 3;
-design review F13).
-
-The miss and the open items are these:
-
-- The top's setup (`rar_top:slack`, `rar_top:goals:setup_slack_ns` and
-  `check-flat-timing` in `signoff/pending`). The next layout needs the
-  repair rounds to size the tracker's input logic without legalizing the
-  full spine again, for example with room kept free around it, or the
-  tracker's input logic made shallower.
+- The top's layout and sign-off on this RTL (`rar_top:slack`,
+  `rar_top:goals:setup_slack_ns` and `check-flat-timing` in
+  `signoff/pending`). The repair rounds' legalization must place or undo
+  each failing cell on its own instead of freeing thousands of neighbours.
 - The sustained rate with all three intervals at 58 bins is 1.568 to 1.596
   echoes per cycle at `MERGE_DEPTH` 5 (`make rate-58`, eight seeds of six
   groups, commit `2f9fe40`), under the plan's 1.6 (`rate-58` in
@@ -85,18 +64,10 @@ The miss and the open items are these:
   requirement's 1.6 is met. Depth 8 sustains 1.613 to 1.652 at 58 bins but
   needs about 10% more cells than the partition's outline holds at 56%
   starting utilization, so the depth stays 5 (datasheet, sections 13 and 15).
-- A BIST start while a BIST runs is refused, but it clears `bist_done` and
-  `bist_fail` of the run in progress, so a mismatch found before it is not
-  reported (`rtl/rar_mbist.sv`; interface specification, section 9). The
-  documented procedure starts BIST only when the partition is idle. The RTL
-  is unchanged here.
-- Issue 17's deliverables beyond the RTL and the energy goals (the
-  breakdown before and after in the documents, tap currents, drop maps and
-  the datasheet's power section for release 1.2) are deferred.
+- The power breakdown before and after, the tap currents, the drop maps and
+  the datasheet's power section for release 1.2 are not written.
 - Not run: the stricter copy of the PDK's antenna deck on the top's GDS, and
   any transient or dynamic drop analysis.
-
-The targets table below gives release 1.2's figures from run `release-15`.
 
 ## Release 1.1
 
@@ -104,7 +75,7 @@ Release 1.1 is commit `b8af0d1`. The make targets and files that this
 section names (`make masks`, `eco/`, `flow/scripts/metal_eco.tcl`) are
 those of that commit, and release 1.2's tree builds release 1.1 by its own
 make (see Building each release). It adds three health flags to the register
-ring, as change request 14 (issue 14) asks: `STATUS` bit 6 (`dropped`) of
+ring, as change request 14 asks: `STATUS` bit 6 (`dropped`) of
 every partition, and `TRACKER` bits 3 (`late_dropped`) and 4 (`slipped`) of
 the top, each high while its counter is not zero (`doc/interface.rst`
 sections 7.2 and 7.3). The change was made in metal alone on release 1.0's
@@ -221,42 +192,44 @@ make -C ../rar-1.1 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
 ## Targets and measured results
 
-Each target of the specification is listed with its measurement in run
-`release-15` at commit `a009e9f`, release 1.2. The partition's layout in
-that run is release-14's (`e257d8d`). Release 1.1's figures are in
-`runs/release-10.rst`.
+Each target of the specification is listed with its measurement and the
+run that made it. The partition's figures come from run `release-16`, its
+layout of the frozen RTL, built at `af91e78` and judged by `signoff` at
+`d560b3a`. The top's figures, and the own checks', come from run
+`release-15` at `a009e9f`, whose RTL precedes the freeze (see Release 1.2).
+Release 1.1's figures are in `runs/release-10.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-15; `make rate-spec` | `a009e9f`; `2f9fe40` |
 | Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-15 | `2f9fe40`; `a009e9f` |
-| Partition size | about 17,000 cells | 17,427 synthesized, 21,438 placed | release-15 | `a009e9f` |
+| Partition size | about 17,000 cells | 17,415 synthesized, 21,498 placed | release-16 | `af91e78` |
 | Top size, own cells | about 12,000 cells | 15,589 synthesized, 21,279 placed | release-15 | `a009e9f` |
 | Block size | about 80,000 placed cells | 107,031 placed without decap and fill (four times 21,438 and 21,279); 79,794 logic cells of all levels | release-15 | `a009e9f` |
 | Partition starting utilization | 56% | 56.17% | release-15 (own check) | `a009e9f` |
-| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-15 | `a009e9f` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-16 | `af91e78` |
 | Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-15 | `a009e9f` |
 | Channels between partitions | at most 40 um | 39.84 um | release-15 (own check) | `a009e9f` |
-| Setup, partition, slow | at least 0.05 ns | +0.108 ns | release-15 | `a009e9f` |
-| Hold, partition, fast | at least 0 | +0.075 ns | release-15 | `a009e9f` |
-| Clock-pin slew, partition | at most 150 ps | 58.1 ps | release-15 | `a009e9f` |
+| Setup, partition, slow | at least 0.05 ns | +0.190 ns | release-16 | `af91e78` |
+| Hold, partition, fast | at least 0 | +0.059 ns | release-16 | `af91e78` |
+| Clock-pin slew, partition | at most 150 ps | 60.1 ps | release-16 | `af91e78` |
 | Setup, top, slow | at least 0.05 ns | missed: -0.681 ns on 48 endpoints, -8.827 ns in total (release-14: -0.310 ns on 17) | release-15 | `a009e9f` |
 | Hold, top, fast | at least 0 | +0.078 ns | release-15 | `a009e9f` |
 | Clock-pin slew, top | at most 150 ps | 127.2 ps | release-15 | `a009e9f` |
-| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,681 nJ and 2,398 nJ | release-15 | `a009e9f` |
-| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-15 | `a009e9f` |
-| Static IR, partition | 0.6% | 0.124% at 46.95 mW (peak-workload window) | release-15 | `a009e9f` |
+| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,702 nJ (partition, release-16) and 2,398 nJ (top, release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-16 | `af91e78` |
+| Static IR, partition | 0.6% | 0.141% at 47.10 mW (peak-workload window) | release-16 | `af91e78` |
 | Static IR, top | 1.0% | 0.50% at 205.41 mW for the block | release-15 | `a009e9f` |
 | IR at 1.25 times peak power | 2% per rail, both levels added | 0.58% (VDD), 0.78% (VSS) | release-15 (own check) | `a009e9f` |
 | Decap | at least 50% of free sites | 60.0% partition, 52.4% top | release-15 (own check) | `a009e9f` |
 | Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.07% top; largest distance of a cell to its nearest cluster 136.4 um and 132.7 um | release-15 (own check) | `a009e9f` |
-| Antenna, slew, capacitance | none over | pass at both levels | release-15 | `a009e9f` |
-| Placement | legal | pass at both levels | release-15 | `a009e9f` |
-| DRC | no error | pass at both levels, the top with all four partitions placed | release-15 | `a009e9f` |
-| LVS | no error | pass at both levels | release-15 | `a009e9f` |
-| Memory BIST in gate simulation | passes | passes on both levels' final netlists | release-15 | `a009e9f` |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-15 | `a009e9f` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-15 | `a009e9f` |
+| Antenna, slew, capacitance | none over | pass at both levels (partition in release-16, top in release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| Placement | legal | pass at both levels (partition in release-16, top in release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| DRC | no error | pass at both levels, the top with all four partitions placed (partition in release-16, top in release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| LVS | no error | pass at both levels (partition in release-16, top in release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| Memory BIST in gate simulation | passes | passes on the partition's final netlist (release-16) and the top's (release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 90% (release-16), top 100% and 95% (release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition, release-16), 99.4% and 98.4% (top, release-15) | release-16; release-15 | `af91e78`; `a009e9f` |
 | Flat timing across the hierarchy | no miss | missed: setup -0.479 ns at the slow corner (func and bist) on the lane inputs that the top misses; hold passes in every mode and corner (+0.076 ns at the fast corner) | release-15 (own check) | `a009e9f` |
 
 The four-state simulation and the scan shift simulation of every chain (5
@@ -264,29 +237,26 @@ in the partition, 25 at the top) passed in `release-15`. The datasheet's
 cell table by class (section 15) is still release-7's; `make cell-table`
 writes release 1.2's from the final databases.
 
-The partition's own layout is shown below.
+The partition's own layout in run `release-16` is shown below.
 
-![rar_part routed](runs/rar_part.png)
+![rar_part routed, run release-16](runs/rar_part.png)
 
 ## RTL freeze
 
-The RTL was frozen at commit `fe56dc4` and changed once after it, at
-`1c8349d`, for the top's setup miss of run `release-4` (-0.129 ns through
-27 logic levels of the echo steering's group tracker). The tracker was
-made shallower and a close no longer costs a settling cycle, with every
-port's behaviour within `doc/interface.rst`. It changed again at `0b054a2`,
-for change request 14 (release 1.1): `STATUS` bit 6 of every partition and
-`TRACKER` bits 3 and 4 of the top flag a counter that is not zero
-(`doc/interface.rst` sections 7.2 and 7.3). It changed at `440dda1`,
-for the power recovery of release 1.2, from the breakdown of run
-`release-10` (`doc/design_review.rst` section 4): the SRAM's test-port
-strobes are active only in bist mode, each FIFO entry at the top has its
-own clock gate, and each FIFO's staging registers load only on a write to
-it. It changed last at `db4409f`, where `rar_readout` keeps the oldest
-waiting half through a readout, so that a partition's results leave in
-group order when a group closes while the half before it is still waiting
-(issue 23). Release 1.0 (`7ba6e53`) keeps the RTL of `1c8349d` and release
-1.1 (`b8af0d1`) that of `0b054a2`. The RTL is frozen at `db4409f`.
+The RTL is frozen at `7b76fb7`. It was first frozen at `fe56dc4`, and each
+later change had the reason given below.
+
+| Commit | Change | Reason |
+|---|---|---|
+| `1c8349d` | shallower group tracker, and a close without a settling cycle | top setup of run `release-4`, -0.129 ns through 27 levels of the tracker |
+| `0b054a2` | `STATUS` bit 6 and `TRACKER` bits 3 and 4 | change request 14 (release 1.1) |
+| `440dda1` | SRAM test strobes in bist mode only, clock gates for the top's FIFO entries and staging registers | power breakdown of run `release-10` |
+| `db4409f` | `rar_readout` keeps the oldest waiting half through a readout | results out of group order when a group closed while the half before it waited |
+| `8e80072` | `rar_mbist` keeps a running BIST's `bist_done` and `bist_fail` through a refused start | a refused start hid a mismatch found before it |
+| `7b76fb7` | successor of each head group formed from the head register | top setup of run `release-15`, -0.681 ns on the successor registers |
+
+Release 1.0 (`7ba6e53`) keeps the RTL of `1c8349d` and release 1.1
+(`b8af0d1`) that of `0b054a2`.
 
 ## Layout of the repository
 
@@ -319,7 +289,9 @@ make ci
 `make ci` regenerates and compares the test cases, runs the model's unit
 tests, shows that the verdict of `make signoff` fails on a missing, killed
 or partial sign-off run and on a non-zero exit (`make check-verdict-bad`),
-runs the four-state simulation and its failing case, proves every RTL
+runs the four-state simulation and its failing case, runs the BIST
+controller's unit testbench and its failing case (`make check-bist`,
+`make check-bist-bad`), proves every RTL
 unit changed since release 1.1 against release 1.1's RTL (`make
 check-gating`) and shows that proof failing on two planted wrong enables,
 runs `signoff run --only lock,design,bench,coverage` and the mutant check on
