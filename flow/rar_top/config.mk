@@ -121,6 +121,11 @@ export SCAN_CHAINS                = 20:clk 21:clk 22:clk 23:clk 24:ring_clk
 export SCAN_BLOCKS                = rar_part 5
 export SCAN_MAX_LENGTH            = 1000
 
+# The chains are put back in order of clock arrival after the tree and its
+# useful skew (flow/scripts/scan_order.tcl), so that shift paths need no hold
+# cells in the spine.
+export SCAN_ORDER_BIN             = 0.05
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -35,6 +35,11 @@ if {[info exists ::env(USEFUL_SKEW_STAGES)]} {
   source $::env(FLOW_SCRIPTS)/useful_skew.tcl
 }
 
+# Scan chains in order of clock arrival, where a level sets the bin (the top)
+if {[info exists ::env(SCAN_ORDER_BIN)]} {
+  source $::env(FLOW_SCRIPTS)/scan_order.tcl
+}
+
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
 detailed_placement
