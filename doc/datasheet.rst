@@ -291,7 +291,9 @@ domain and at most about 1,000 flops, and no chain ends on the first stage of
 a synchronizer. ``scan_mode`` makes the clock gates transparent and bypasses
 the reset synchronizers. Both clocks shift at 25 MHz. Scan ports are declared
 in the RTL with their outputs tied low, and the flow stitches the chains by
-location. The chains of each level are listed below.
+location. At the top the chains are put back in order of clock arrival
+after the clock tree is built, latest first, so that shift needs few hold
+cells. The chains of each level are listed below.
 
 .. table:: Scan chains
 
