@@ -281,18 +281,28 @@ top-final: views $(PART_STUB)
 	$(TOP) finish $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
 
 # Timing repair on the routed top, in the same three rounds, on the
-# partition's final views. The rounds write eco1 to eco3, and a last step
-# on eco3's own extraction shortens the useful-skew stages of port
-# registers that came out over the mean's limit (skew_trim.tcl), writing
-# the eco variant.
+# partition's final views. The rounds write eco1 to eco3. A step on eco3's
+# own extraction shortens the useful-skew stages of port registers that
+# came out over the mean's limit (skew_trim.tcl), writing eco4, and a last
+# step on eco4's extraction swaps hold cells on paths that miss setup for
+# faster cells where hold allows (hold_trim.tcl), writing the eco variant.
 SKEW_TRIM_LIMIT ?= 0.45
 SKEW_TRIM_CELLS ?= sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+HOLD_TRIM_MARGIN ?= 0.08
+HOLD_TRIM_CELLS  ?= sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
 # skew_trim LEVEL FROM TO: metal fill of the round before, extraction, trim
 define skew_trim
 $(1) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) SKEW_TRIM_LIMIT=$(SKEW_TRIM_LIMIT) SKEW_TRIM_CELLS="$(SKEW_TRIM_CELLS)" run RUN_SCRIPT=$(ROOT)/flow/scripts/skew_trim.tcl RUN_LOG_NAME_STEM=5_5_skew_trim
+endef
+
+# hold_trim LEVEL FROM TO: metal fill of the step before, extraction, trim
+define hold_trim
+$(1) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_CELLS="$(HOLD_TRIM_CELLS)" run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_trim.tcl RUN_LOG_NAME_STEM=5_5_hold_trim
 endef
 
 .PHONY: top-eco
@@ -302,7 +312,8 @@ $(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)
 	$(call eco_round,$(TOP),base,eco1,design)
 	$(call eco_round,$(TOP),eco1,eco2,timing)
 	$(call eco_round,$(TOP),eco2,eco3,timing)
-	$(call skew_trim,$(TOP),eco3,eco)
+	$(call skew_trim,$(TOP),eco3,eco4)
+	$(call hold_trim,$(TOP),eco4,eco)
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/filler_overlaps.tcl RUN_LOG_NAME_STEM=5_6_fillers
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/antenna_fix.tcl RUN_LOG_NAME_STEM=5_7_antenna_fix
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
