@@ -318,12 +318,12 @@ partition.
    ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
    ================================================ ===== ============= ==========================
 
-The builds of release 1.2 found the faults below in the flow. F9 and F13
-are open; the others were fixed before the next build. Runs release-11
+The builds of release 1.2 found the faults below in the flow. F9, F13 and
+F16 are open; the others were fixed before the next build. Runs release-11
 and release-12 are recorded in ``runs/release-11.rst``, release-13 and
 trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
-``runs/release-14.rst``, release-15 in ``runs/release-15.rst`` and
-release-16 in ``runs/release-16.rst``.
+``runs/release-14.rst``, and release-15 to release-17 in
+``runs/release-15.rst`` to ``runs/release-17.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -437,10 +437,39 @@ release-16 in ``runs/release-16.rst``.
        on 4 resized hold cells, freed 14,314 cells for them, moved cells up
        to 314 um in its last, unchecked attempt, and the incremental global
        route stopped on congestion (GRT-0232).
-     - The successor is formed from the head register (``7b76fb7``): in
-       release-16 the lane inputs read -0.10 ns on the routed base and
-       -0.19 ns after the first round (own STA). A failed legalization now
-       clears decap before it frees any cell (``af91e78``), which brought
-       the second round's failures from 124 cells to 4. Open: a round must
-       place or undo each failing cell on its own and free only the
-       neighbours of the cells that failed.
+     - The successor is formed from the head register (``7b76fb7``), and a
+       failed legalization clears decap before it frees any cell
+       (``af91e78``). With F14's fix every round of release-17 routed, but
+       each still freed 5,613 to 8,114 cells, and the lane inputs went from
+       -0.04 ns on the routed base to -0.30 ns after the third round (own
+       STA). Open: a round must place or undo each failing cell on its own
+       and free only the neighbours of the cells that failed.
+   * - F14 Hold cells on the top's scan inputs fill the spine
+     - The chains are stitched by location before the tree exists. With
+       the useful-skew stages and gated FIFO entries, 374 of 2,763 shift
+       hops captured more than 0.05 ns after they launched at the fast
+       corner, and the tree step put 555 of its 722 hold cells on scan
+       inputs (release-16).
+     - After the tree each top chain is stitched again in order of clock
+       arrival, latest first (``flow/scripts/scan_order.tcl``, FLW-0734).
+       In release-17 the tree step inserted 395 hold cells, 267 of them on
+       scan inputs.
+   * - F15 Hold cells on lane paths that miss setup
+     - The flow repairs the lane inputs for hold 0.2 ns beyond their
+       budget (F11), and a round reads its new hold cells' nets without
+       parasitics. After release-17's third round, 11 endpoints that missed
+       setup (down to -0.299 ns, own STA) carried ``sg13g2_dlygate4sd3_1``
+       cells of up to 1.4 ns with hold to spare.
+     - A last step swaps each such cell for the fastest of
+       ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` and
+       ``sg13g2_dlygate4sd2_1`` that keeps hold at 0.08 ns through it
+       (``flow/scripts/hold_trim.tcl``, FLW-0742). It met 10 of the 11.
+   * - F16 Metal5 estimate (open)
+     - The platform's estimate counts Metal5 at 0.086 fF/um. The rounds'
+       extraction read about 0.24 fF/um on the top's long Metal5 nets, so a
+       FIFO read net of 580 um read 58 fF at global route and 145 fF once
+       routed, and the routed base missed setup by 1.02 ns where global
+       route had read -0.13 ns (release-17).
+     - Open. The first repair round buffers such nets on the routed
+       database. An estimate fitted to the extraction would let the tree
+       step's repair see them.
