@@ -657,7 +657,7 @@ refused while a BIST runs keeps its result) changed in function after release
    ================== ============================================================== ==========
    Unit               Property                                                       Time
    ================== ============================================================== ==========
-   ``rar_echo_steer`` every output and every register of the same name equal, with   779-820 s
+   ``rar_echo_steer`` every output and every register of the same name equal, with   779-1157 s
                       ``scan_mode`` low and each gated register rewritten as an
                       enable register on the gate's enable (64 gates, 2,160 bits);
                       the staged words, which now load only for a write, unpaired
@@ -678,11 +678,11 @@ The units' own assertions are left out of the proofs.
 
 The echo steering's proof took 131 s before the successor registers
 (``head_successor``, ``skid_successor``) left the RTL at ``7b76fb7``, and
-779 to 820 s after, because those registers of release 1.1 have no pair and
+779 to 1,157 s after, because those registers of release 1.1 have no pair and
 PDR must find their relation to the data registers. Lemmas stating that
 relation saved little in two trials beside a routing run: 691 s with the
 lemmas asserted in the proof, and 694 s with them assumed there and proved
-apart. sby's time-out is therefore 3,600 s, since CI shares its machine and
+apart. sby's time-out is therefore 5,400 s, since CI shares its machine and
 stopped the proof at the former 1,800 s.
 
 3. Unit testbench of the BIST controller
