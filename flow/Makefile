@@ -283,9 +283,13 @@ top-final: views $(PART_STUB)
 # Timing repair on the routed top, in the same three rounds, on the
 # partition's final views. The rounds write eco1 to eco3. A step on eco3's
 # own extraction shortens the useful-skew stages of port registers that
-# came out over the mean's limit (skew_trim.tcl), writing eco4, and a last
-# step on eco4's extraction swaps hold cells on paths that miss setup for
-# faster cells where hold allows (hold_trim.tcl), writing the eco variant.
+# came out over the mean's limit (skew_trim.tcl), writing eco4, and a step
+# on eco4's extraction swaps hold cells on paths that miss setup for faster
+# cells where hold allows (hold_trim.tcl), writing eco5. The closing ECO
+# (close_eco.tcl) then mends the endpoints and nets that eco5's extraction
+# still reads short, with new cells in the room of cleared decap, and
+# writes the eco variant. It is a target of its own, so that a change to it
+# redoes only that step and the ones after it.
 SKEW_TRIM_LIMIT ?= 0.45
 SKEW_TRIM_CELLS ?= sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
 HOLD_TRIM_MARGIN ?= 0.08
@@ -305,15 +309,51 @@ $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spe
 $(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) HOLD_TRIM_MARGIN=$(HOLD_TRIM_MARGIN) HOLD_TRIM_CELLS="$(HOLD_TRIM_CELLS)" run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_trim.tcl RUN_LOG_NAME_STEM=5_5_hold_trim
 endef
 
+# The closing ECO's setup margin is twice sign-off's goal of 0.05 ns, since
+# its own extraction read release-17's misses up to 0.05 ns apart from
+# sign-off's. Its stages and their bound around the mean are the tree
+# step's (USEFUL_SKEW_STAGES and USEFUL_SKEW_LIMIT in the top's config.mk),
+# and a net under the first round's long-net length counts as short.
+CLOSE_ECO_SETUP_MARGIN ?= 0.10
+CLOSE_ECO_HOLD_MARGIN  ?= 0.05
+CLOSE_ECO_SLEW_SHARE   ?= 0.80
+CLOSE_ECO_SLEW_CELL    ?= sg13g2_buf_8
+CLOSE_ECO_PORT_CELLS   ?= sg13g2_buf_16 sg13g2_buf_8
+CLOSE_ECO_PORT_SLACK   ?= 0.05
+CLOSE_ECO_PORT_REACH   ?= 100
+CLOSE_ECO_SCAN_HOLD    ?= 0.2
+CLOSE_ECO_MAX_MOVE     ?= 50
+CLOSE_ECO_PAIR         ?= $(ECO_LONG_NET)
+CLOSE_ECO_SIZE_REACH   ?= 20
+CLOSE_ECO_NEW_REACH    ?= 150
+CLOSE_ECO_SETTINGS = CLOSE_ECO_SETUP_MARGIN=$(CLOSE_ECO_SETUP_MARGIN) CLOSE_ECO_HOLD_MARGIN=$(CLOSE_ECO_HOLD_MARGIN) \
+                     CLOSE_ECO_SLEW_SHARE=$(CLOSE_ECO_SLEW_SHARE) CLOSE_ECO_SLEW_CELL=$(CLOSE_ECO_SLEW_CELL) \
+                     CLOSE_ECO_PORT_CELLS="$(CLOSE_ECO_PORT_CELLS)" CLOSE_ECO_PORT_SLACK=$(CLOSE_ECO_PORT_SLACK) CLOSE_ECO_PORT_REACH=$(CLOSE_ECO_PORT_REACH) \
+                     CLOSE_ECO_SCAN_HOLD=$(CLOSE_ECO_SCAN_HOLD) CLOSE_ECO_MAX_MOVE=$(CLOSE_ECO_MAX_MOVE) CLOSE_ECO_PAIR=$(CLOSE_ECO_PAIR) CLOSE_ECO_SIZE_REACH=$(CLOSE_ECO_SIZE_REACH) CLOSE_ECO_NEW_REACH=$(CLOSE_ECO_NEW_REACH)
+
+# close_eco LEVEL FROM TO: metal fill of the step before, extraction, ECO
+CLOSE_ECO_SCRIPTS = $(ROOT)/flow/scripts/close_eco.tcl $(ROOT)/flow/scripts/decap.tcl $(ROOT)/flow/scripts/eco_spef.tcl
+define close_eco
+$(1) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_spef.tcl RUN_LOG_NAME_STEM=5_4_eco_spef
+$(1) FLOW_VARIANT=$(3) ECO_FROM=$(2) $(CLOSE_ECO_SETTINGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_5_close_eco
+endef
+
 .PHONY: top-eco
 top-eco: $(TOP_ECO_DB)
 
-$(TOP_ECO_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)/*.lib $(TOP_BLOCK)/6_final.gds) | views $(PART_STUB)
+TOP_TRIM_DB = $(BUILD)/rar_top/results/ihp-sg13g2/rar_top/eco5/5_route.odb
+
+$(TOP_TRIM_DB): $(TOP_RESULTS)/5_route.odb $(ECO_SCRIPTS) $(wildcard $(TOP_BLOCK)/*.lib $(TOP_BLOCK)/6_final.gds) | views $(PART_STUB)
 	$(call eco_round,$(TOP),base,eco1,design)
 	$(call eco_round,$(TOP),eco1,eco2,timing)
 	$(call eco_round,$(TOP),eco2,eco3,timing)
 	$(call skew_trim,$(TOP),eco3,eco4)
-	$(call hold_trim,$(TOP),eco4,eco)
+	$(call hold_trim,$(TOP),eco4,eco5)
+
+$(TOP_ECO_DB): $(TOP_TRIM_DB) $(CLOSE_ECO_SCRIPTS) | views $(PART_STUB)
+	$(call close_eco,$(TOP),eco5,eco6)
+	$(call close_eco,$(TOP),eco6,eco)
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/filler_overlaps.tcl RUN_LOG_NAME_STEM=5_6_fillers
 	$(TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/antenna_fix.tcl RUN_LOG_NAME_STEM=5_7_antenna_fix
 	$(TOP) FLOW_VARIANT=eco do-finish do-gds $(if $(wildcard $(TOP_PART_GDS)),,GDS_ALLOW_EMPTY=rar_part)
