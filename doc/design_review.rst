@@ -318,12 +318,12 @@ partition.
    ``u_echo_steer/g_fifo[p].u_stage_gate``          4     FIFO write    ``scan_mode``
    ================================================ ===== ============= ==========================
 
-The builds of release 1.2 found the faults below in the flow. F9, F13 and
-F16 are open; the others were fixed before the next build. Runs release-11
+The builds of release 1.2 found the faults below in the flow. F13 and F16
+are open; the others were fixed before the next build. Runs release-11
 and release-12 are recorded in ``runs/release-11.rst``, release-13 and
 trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
-``runs/release-14.rst``, and release-15 to release-17 in
-``runs/release-15.rst`` to ``runs/release-17.rst``.
+``runs/release-14.rst``, and release-15 to release-18 in
+``runs/release-15.rst`` to ``runs/release-18.rst``.
 
 .. list-table:: Faults found in the trial builds of release 1.2
    :header-rows: 1
@@ -386,7 +386,7 @@ trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
        that decap (release-14).
      - After the rounds the top's recipe removes fill that overlaps a cell
        and fills the gaps again in a fresh session (FLW-0721).
-   * - F9 The top's lane inputs miss setup (open, see F13)
+   * - F9 The top's lane inputs miss setup
      - Sign-off read -0.310 ns on 17 lane inputs into the echo steering's
        group tracker (release-14). Their budget counts from the mean
        clock arrival of the top's registers, and sign-off derates the
@@ -400,6 +400,8 @@ trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
        up to 0.35 ns after the mean by the tree step's estimate. In
        release-15 the tracker's capture clocks came 0.4 to 0.5 ns later,
        and the lane inputs still missed after the repair rounds (F13).
+       With ``7b76fb7`` and the closing ECO (F17) they meet: the worst lane
+       input reads +0.056 ns in release-18.
    * - F10 Useful skew past the port registers' limit
      - The tree step's placement parasitics put the lane registers up to
        0.18 ns earlier against the mean than the routed layout's
@@ -473,3 +475,23 @@ trial-13 in ``runs/release-13.rst``, trial-14 and release-14 in
      - Open. The first repair round buffers such nets on the routed
        database. An estimate fitted to the extraction would let the tree
        step's repair see them.
+   * - F17 The top's last misses after the trims
+     - Release-17 read setup -0.106 ns on five endpoints and a slew miss on
+       one net, each with a local cause: the echo and scan input buffers
+       stood 650 to 920 um from their ports, so the port drove the whole
+       wire; ``at_base[1:0]`` were clocked 0.45 ns before the mean; the
+       first round had left single buffers repeating the one before them
+       on three scan inputs; ``part_result_data[182]`` ran 1,720 um from a
+       partition pin with no buffer; and flat timing missed hold on three
+       scan inputs, which the flow repaired without the lane inputs' 0.2 ns
+       margin (F11).
+     - A closing ECO in two passes after the hold trim mends each where it
+       lies (``flow/scripts/close_eco.tcl``, FLW-0752 to FLW-0767): a
+       buffer at each partition output over 80% of the slew limit, input
+       buffers moved beside their ports with their port nets' diodes,
+       useful-skew stages for port registers, repeated buffers removed,
+       sizing where a free span lies within 20 um, and hold repair of the
+       scan inputs with 0.2 ns beyond budget. Every other cell stays
+       locked. In release-18 sign-off read setup +0.056 ns and
+       hold +0.067 ns at the top, no slew miss (worst 2.135 ns against
+       2.507 ns), and flat timing passed in every mode and corner.

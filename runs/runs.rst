@@ -63,6 +63,8 @@ abstract are marked (est).
    release-16 rar_top   ECO failed      \-         \-         \-        \-       not run   5.0390 die   af91e78
    release-17 rar_part  sign-off        +0.190     0          +0.059    0        0         1.0671 die   5efca03
    release-17 rar_top   sign-off        -0.106     -0.307     +0.065    0        0         5.0390 die   5efca03
+   release-18 rar_part  sign-off        +0.190     0          +0.059    0        0         1.0671 die   5f6ee2d
+   release-18 rar_top   sign-off        +0.056     0          +0.067    0        0         5.0390 die   5f6ee2d
    ==================== =============== ========== ========== ========= ======== ========= ============ ==========
 
 Layout pictures are drawn from the filled GDS with

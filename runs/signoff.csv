@@ -24,17 +24,17 @@ rar_top,bench_echo_from_ns,4987
 rar_top,bench_echo_rate_58_milli,1602
 rar_top,bench_echo_rate_milli,1756
 rar_top,bench_echo_to_ns,141165
-rar_top,cell_area_um2,350887
-rar_top,cell_energy_nj,2333.82
+rar_top,cell_area_um2,351017
+rar_top,cell_energy_nj,2336.6
 rar_top,core_area_um2,4.84879e+06
 rar_top,die_area_um2,5.03898e+06
 rar_top,excepted_endpoints,1190
 rar_top,exceptions,11
-rar_top,hold_slack_ns,0.065404
+rar_top,hold_slack_ns,0.066983
 rar_top,max_delays_ns,7.299
 rar_top,period_ns,7.299
-rar_top,power_mw,205.556
-rar_top,setup_slack_ns,-0.10635
+rar_top,power_mw,205.577
+rar_top,setup_slack_ns,0.056191
 rar_top,synth_cells,15086
 rar_top,timed_endpoints,18915
-rar_top,wire_length_um,1.56702e+06
+rar_top,wire_length_um,1.56621e+06

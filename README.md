@@ -8,9 +8,9 @@ agree are reported as up to two targets per pixel. It is built in IHP SG13G2
 at 137 MHz as one partition, `rar_part` (four 256x64 SRAMs), hardened once and
 placed four times under the top, `rar_top`.
 
-![rar_top with its four partitions, run release-17](runs/rar_top.png)
+![rar_top with its four partitions, run release-18](runs/rar_top.png)
 
-## Release 1.2 (not signed off)
+## Release 1.2 (signed off)
 
 Release 1.2 is a new layout of both levels from the RTL frozen at
 `7b76fb7`. Beside release 1.1 the RTL holds these changes:
@@ -28,53 +28,40 @@ Release 1.2 is a new layout of both levels from the RTL frozen at
   head and skid registers. Behaviour at the ports is unchanged cycle for
   cycle.
 
-From commit `5efca03`, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
-ran as run `release-17` (`runs/release-17.rst`) from 10:09 to 11:21 UTC
-on 2026-12-27. The partition of run `release-16` and the top of
-`release-17` had been built from the same files before it (the run record,
-sections 2 and 3), so it found every stage up to date, judged both levels
-and their release bars, and ran the own checks. Its summary:
+The top's layout ends with a closing ECO on its routed database
+(`flow/scripts/close_eco.tcl`, design review F17), which mends release-17's
+last misses where they lie and leaves every other cell in place.
+
+From commit `5f6ee2d`, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+ran as run `release-18` (`runs/release-18.rst`) from 16:28 to 17:16 UTC on
+2026-12-27. The partition of run `release-16` and the top of `release-18`
+had been built from the same files before it (the run record, section 2),
+so it found every stage up to date, judged both levels and their release
+bars, and ran the own checks. Its summary:
 
 ```
-make signoff from 5efca03, 2026-12-27 10:09 UTC
+make signoff from 5f6ee2d, 2026-12-27 16:28 UTC
 handoff: PASS
 rar_part: SIGNOFF PASS rar_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record [exit 0]
-rar_top: SIGNOFF FAIL rar_top (not signed off): 27 passed; failed: electrical; open: slack, goals; not applicable: frozen, rebuilt, faults, record [exit 1]
+rar_top: SIGNOFF PASS rar_top: 30 passed; not applicable: frozen, rebuilt, faults, record [exit 0]
 check-four-state: PASS
 check-scan: PASS
-check-flat-timing: FAIL
+check-flat-timing: PASS
 check-targets: PASS
 cell-table: PASS
 ir-map: PASS
 power-table: PASS
 rar_part --release: SIGNOFF PASS rar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults [exit 0]
-rar_top --release: SIGNOFF FAIL rar_top (not signed off): 28 passed; failed: slack, electrical, goals; not applicable: frozen, rebuilt, faults [exit 1]
+rar_top --release: SIGNOFF PASS rar_top: 31 passed; not applicable: frozen, rebuilt, faults [exit 0]
 ```
 
-The partition is signed off. The top is not: it misses setup and one slew
-limit, and flat timing misses setup and hold, so `make signoff` ends with
-`verdict_check: FAIL (5 problems)` and exit status 2. The misses and open items are these:
+Both levels and both levels' release bars read SIGNOFF PASS, every own
+check passed, and `make signoff` ended with `verdict_check: PASS (4
+sign-off verdicts, 8 steps)`, so release 1.2 is signed off. The top reads
+setup +0.056 ns at the slow corner (release-17: -0.106 ns on 5 endpoints)
+and hold +0.067 ns at the fast corner, and flat timing reads setup
++0.124 ns and hold +0.056 ns. These items stay open:
 
-- Setup at the top's slow corner reads -0.106 ns on 5 of 5,740 endpoints,
-  -0.307 ns in all (`rar_top:slack` and `rar_top:goals:setup_slack_ns` in
-  `signoff/pending`). Two are lane inputs into the tracker's `at_base`
-  registers, two are scan inputs into `u_part2` and `u_part3`, whose port
-  nets run up to 2 mm before their first buffer (1,988 um for
-  `scan_in[17]`), and one is `successor[13]`.
-- One net breaks the slew limit at the slow corner: `part_result_data[182]`
-  from `u_part2` runs 1,720 um to the result merge with seven antenna
-  diodes on it, and reads 2.61 ns at its loads against 2.507 ns. This is
-  not on the pending list, so the top's verdict is FAIL.
-- Flat timing across the hierarchy reads setup -0.026 ns at the slow corner
-  on `successor[13]` and hold -0.076 ns at the fast corner
-  (`check-flat-timing` in `signoff/pending`). The hold misses are the scan
-  inputs into the first flop of three top chains, which the reordering of
-  the chains by clock arrival (`3698bfd`) now starts at their latest
-  clocks.
-- The repair rounds' legalization must place or undo each failing cell on
-  its own instead of freeing thousands of neighbours (design review F13),
-  and the platform's Metal5 estimate reads a third of the extracted
-  capacitance (F16).
 - The sustained rate with all three intervals at 58 bins is 1.568 to 1.596
   echoes per cycle at `MERGE_DEPTH` 5 (`make rate-58`, eight seeds of six
   groups, commit `2f9fe40`), under the plan's 1.6 (`rate-58` in
@@ -84,6 +71,11 @@ limit, and flat timing misses setup and hold, so `make signoff` ends with
   requirement's 1.6 is met. Depth 8 sustains 1.613 to 1.652 at 58 bins but
   needs about 10% more cells than the partition's outline holds at 56%
   starting utilization, so the depth stays 5 (datasheet, sections 13 and 15).
+- The repair rounds' legalization still frees thousands of cells when a
+  changed cell finds no room (design review F13), and the platform's
+  Metal5 estimate reads a third of the extracted capacitance (F16). The
+  closing ECO makes up for both on this layout; a new layout would meet
+  them again.
 - The power breakdown before and after, the tap currents, the drop maps and
   the datasheet's power section for release 1.2 are not written.
 - Not run: the stricter copy of the PDK's antenna deck on the top's GDS, and
@@ -214,45 +206,45 @@ make -C ../rar-1.1 signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 
 Each target of the specification is listed with its measurement and the
 run that made it. The figures of both levels and of the own checks come
-from run `release-17`, the `make signoff` of commit `5efca03`, whose
+from run `release-18`, the `make signoff` of commit `5f6ee2d`, whose
 partition is the layout of run `release-16` (built at `af91e78`).
 Release 1.1's figures are in `runs/release-10.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-17; `make rate-spec` | `5efca03`; `2f9fe40` |
-| Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-17 | `2f9fe40`; `5efca03` |
-| Partition size | about 17,000 cells | 17,415 synthesized, 21,498 placed | release-17 | `5efca03` |
-| Top size, own cells | about 12,000 cells | 15,086 synthesized, 20,320 placed | release-17 | `5efca03` |
-| Block size | about 80,000 placed cells | 106,312 placed without decap and fill (four times 21,498 and 20,320); 79,285 logic cells of all levels | release-17 | `5efca03` |
-| Partition starting utilization | 56% | 56.16% | release-17 (own check) | `5efca03` |
-| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-17 | `5efca03` |
-| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-17 | `5efca03` |
-| Channels between partitions | at most 40 um | 39.84 um | release-17 (own check) | `5efca03` |
-| Setup, partition, slow | at least 0.05 ns | +0.190 ns | release-17 | `5efca03` |
-| Hold, partition, fast | at least 0 | +0.059 ns | release-17 | `5efca03` |
-| Clock-pin slew, partition | at most 150 ps | 60.1 ps | release-17 | `5efca03` |
-| Setup, top, slow | at least 0.05 ns | missed: -0.106 ns on 5 endpoints, -0.307 ns in all (release-15: -0.681 ns on 48) | release-17 | `5efca03` |
-| Hold, top, fast | at least 0 | +0.065 ns | release-17 | `5efca03` |
-| Clock-pin slew, top | at most 150 ps | 114.6 ps | release-17 | `5efca03` |
-| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,702 nJ (partition) and 2,334 nJ (top) | release-17 | `5efca03` |
-| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-17 | `5efca03` |
-| Static IR, partition | 0.6% | 0.141% at 47.10 mW (peak-workload window) | release-17 | `5efca03` |
-| Static IR, top | 1.0% | 0.49% at 205.56 mW for the block | release-17 | `5efca03` |
-| IR at 1.25 times peak power | 2% per rail, both levels added | 0.65% (VDD), 0.78% (VSS) | release-17 (own check) | `5efca03` |
-| Decap | at least 50% of free sites | 60.0% partition, 52.1% top | release-17 (own check) | `5efca03` |
-| Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.05% top; largest distance of a cell to its nearest cluster 135.5 um and 133.2 um | release-17 (own check) | `5efca03` |
-| Antenna, slew, capacitance | none over | missed at the top: slew 2.61 ns against 2.507 ns on the 8 loads of one net at the slow corner; antenna and capacitance pass at both levels, slew in the partition | release-17 | `5efca03` |
-| Placement | legal | pass at both levels | release-17 | `5efca03` |
-| DRC | no error | pass at both levels, the top with all four partitions placed | release-17 | `5efca03` |
-| LVS | no error | pass at both levels | release-17 | `5efca03` |
-| Memory BIST in gate simulation | passes | passes on the final netlists of both levels | release-17 | `5efca03` |
-| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-17 | `5efca03` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-17 | `5efca03` |
-| Flat timing across the hierarchy | no miss | missed: setup -0.026 ns at the slow corner (func and bist) on `successor[13]`; hold -0.076 ns at the fast corner and -0.022 ns at the typical corner (every mode) on scan inputs into the first flop of top chains | release-17 (own check) | `5efca03` |
+| Sustained rate, specification intervals | at least 1,600 echoes per 1,000 cycles | 1,756 (bench `workload`); 1,704 to 1,729 sustained over eight random seeds (`make rate-spec`) | release-18; `make rate-spec` | `5f6ee2d`; `2f9fe40` |
+| Sustained rate, 58-bin intervals | at least 1,600 | missed: 1,568 to 1,596 sustained over eight random seeds (`make rate-58`); 1,602 on the single case of bench `workload58` | `make rate-58`; release-18 | `2f9fe40`; `5f6ee2d` |
+| Partition size | about 17,000 cells | 17,415 synthesized, 21,498 placed | release-18 | `5f6ee2d` |
+| Top size, own cells | about 12,000 cells | 15,086 synthesized, 20,320 placed | release-18 | `5f6ee2d` |
+| Block size | about 80,000 placed cells | 106,312 placed without decap and fill (four times 21,498 and 20,320); 79,285 logic cells of all levels | release-18 | `5f6ee2d` |
+| Partition starting utilization | 56% | 56.16% | release-18 (own check) | `5f6ee2d` |
+| Partition outline | aspect at most 1.6:1, die area at most 1,071,000 um2 | die 1004.64 x 1062.18 um (1,067,109 um2) | release-18 | `5f6ee2d` |
+| Top outline | two rows around a spine, die area at most 5,055,000 um2 | die 2089.44 x 2411.64 um (5,038,977 um2), spine 241.92 um | release-18 | `5f6ee2d` |
+| Channels between partitions | at most 40 um | 39.84 um | release-18 (own check) | `5f6ee2d` |
+| Setup, partition, slow | at least 0.05 ns | +0.190 ns | release-18 | `5f6ee2d` |
+| Hold, partition, fast | at least 0 | +0.059 ns | release-18 | `5f6ee2d` |
+| Clock-pin slew, partition | at most 150 ps | 60.1 ps | release-18 | `5f6ee2d` |
+| Setup, top, slow | at least 0.05 ns | +0.056 ns (release-17: -0.106 ns on 5 endpoints) | release-18 | `5f6ee2d` |
+| Hold, top, fast | at least 0 | +0.067 ns | release-18 | `5f6ee2d` |
+| Clock-pin slew, top | at most 150 ps | 114.6 ps | release-18 | `5f6ee2d` |
+| Energy of the standard cells in the workload's window | at most 4,290 nJ (partition), 4,235 nJ (top's own) | 3,702 nJ (partition) and 2,337 nJ (top) | release-18 | `5f6ee2d` |
+| Energy of the SRAMs in the window | at most 5,430 nJ per partition | 2,713 nJ | release-18 | `5f6ee2d` |
+| Static IR, partition | 0.6% | 0.141% at 47.10 mW (peak-workload window) | release-18 | `5f6ee2d` |
+| Static IR, top | 1.0% | 0.49% at 205.58 mW for the block | release-18 | `5f6ee2d` |
+| IR at 1.25 times peak power | 2% per rail, both levels added | 0.65% (VDD), 0.78% (VSS) | release-18 (own check) | `5f6ee2d` |
+| Decap | at least 50% of free sites | 60.0% partition, 52.0% top | release-18 (own check) | `5f6ee2d` |
+| Spare cells | 2% of cell area, every cell within 150 um | 2.21% partition and 2.05% top; largest distance of a cell to its nearest cluster 135.5 um and 133.2 um | release-18 (own check) | `5f6ee2d` |
+| Antenna, slew, capacitance | none over | pass at both levels; the top's worst slew is 2.135 ns against 2.507 ns at the slow corner | release-18 | `5f6ee2d` |
+| Placement | legal | pass at both levels | release-18 | `5f6ee2d` |
+| DRC | no error | pass at both levels, the top with all four partitions placed | release-18 | `5f6ee2d` |
+| LVS | no error | pass at both levels | release-18 | `5f6ee2d` |
+| Memory BIST in gate simulation | passes | passes on the final netlists of both levels | release-18 | `5f6ee2d` |
+| Mutants | 85% of 30, 70% of 20 | partition 90% and 90%, top 100% and 95% | release-18 | `5f6ee2d` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches (partition), 99.4% and 98.4% (top) | release-18 | `5f6ee2d` |
+| Flat timing across the hierarchy | no miss | pass in every mode and corner: setup +0.124 ns at the slow corner, hold +0.056 ns at the fast corner | release-18 (own check) | `5f6ee2d` |
 
 The four-state simulation and the scan shift simulation of every chain (5
-in the partition, 25 at the top) passed in `release-17`. The datasheet's
+in the partition, 25 at the top) passed in `release-18`. The datasheet's
 cell table by class (section 15) is still release-7's; `make cell-table`
 writes release 1.2's from the final databases.
 
@@ -328,7 +320,8 @@ make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
 `make signoff` builds both levels from the RTL to their filled GDS: the
 partition's route, three repair rounds, density fill and views written one
 corner per session, then the top on those views, its three repair rounds,
-the trim of its useful-skew stages, the antenna fix and fill. The hand-off views (`make handoff`) are made next, before
+the trims of its useful-skew stages and hold cells, the two passes of its
+closing ECO, the antenna fix and fill. The hand-off views (`make handoff`) are made next, before
 sign-off's `--record` rewrites `runs/signoff.csv`, so that the manifest names
 a clean tree. `signoff` then judges `signoff/rar_part.toml` and
 `signoff/rar_top.toml`, and each level's release bars (`--release`). The
