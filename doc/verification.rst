@@ -682,8 +682,11 @@ The echo steering's proof took 131 s before the successor registers
 PDR must find their relation to the data registers. Lemmas stating that
 relation saved little in two trials beside a routing run: 691 s with the
 lemmas asserted in the proof, and 694 s with them assumed there and proved
-apart. sby's time-out is therefore 5,400 s, since CI shares its machine and
-stopped the proof at the former 1,800 s.
+apart. The same AIGER took over 3,900 s in a later CI run, since ABC's PDR
+gives up on an output after a time limit and tries it again in a later
+pass, so its run time follows the machine's load. Two PDR runs therefore
+work side by side, the first to end deciding, and sby's time-out is
+9,000 s, which keeps CI under its 180 minutes.
 
 3. Unit testbench of the BIST controller
 ----------------------------------------

@@ -406,7 +406,7 @@ define gating_pairs
 $(PYTHON) scripts/gating_pairs.py --top $(GATING_PAIRS_$(1)) $(GATING_WORK)/$(1)/equiv.il $(GATING_WORK)/$(1)/pairs.il
 endef
 
-# One unit. Anything but a proof, including sby's time-out of 5,400 s, fails.
+# One unit. Anything but a proof, including sby's time-out of 9,000 s, fails.
 gating-proof-%:
 	@test -n "$(GATING_TASK_$*)" || { echo "GATING FAIL $*: no proof is set up for this unit"; exit 1; }
 	rm -rf $(GATING_WORK)/$*
